@@ -1,7 +1,10 @@
 # MEMORY CLOCKS
-# Each memory clock pin joins the leaf net of the register tree whose buffer is nearest to it.
-# Leaves are searched below the pin's original net through the tree's buffers only, so the
-# polarity is kept and no clock gate is crossed.
+# Each memory clock pin gets a leaf buffer of its own, driven from the net that drives the
+# register leaf nearest to the pin. The memory is then clocked at the same depth as the
+# registers, and no register leaf carries a memory pin (25 fF) over a long wire: run 04 hung
+# two memories on one register leaf, and the clock pin slew of that leaf's registers rose to
+# 71.5 ps at TT. Leaves are searched below the pin's original net through the tree's buffers
+# only, so the polarity is kept and no clock gate is crossed.
 set block [ord::get_db_block]
 
 proc register_leaves {net} {
@@ -16,7 +19,10 @@ proc register_leaves {net} {
           continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential]} {
+        if {[$master getType] eq "BLOCK"} {
+          # A memory already hung on its own leaf buffer is not a register.
+          continue
+        } elseif {[$master isSequential]} {
           set drives_register 1
         } elseif {[string match BUF* [$master getName]]} {
           # The tree's dummy loads are buffers with nothing on their output.
@@ -35,6 +41,8 @@ proc register_leaves {net} {
   return $leaves
 }
 
+set memory_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memory_count 0
 dict for {name net_name} $::cnb_memory_clocks {
   set clock_pin [[$block findInst $name] findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -52,9 +60,27 @@ dict for {name net_name} $::cnb_memory_clocks {
   if {$best eq ""} {
     utl::error FLW 942 "No register leaf found below $net_name for $name."
   }
-  $clock_pin connect $best
-  utl::info FLW 943 "Memory $name clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away."
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    utl::error FLW 944 "Leaf buffer [$leaf_driver getName] has no input net."
+  }
+  # The new buffer starts on the leaf buffer's spot, in a row clear of the memories' keep-out;
+  # detailed placement below moves it to the nearest free site.
+  set buffer [odb::dbInst_create $block $memory_buffer_master "clkbuf_memory_$memory_count"]
+  set leaf_net [odb::dbNet_create $block "clknet_memory_$memory_count"]
+  $leaf_net setSigType CLOCK
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $clock_pin connect $leaf_net
+  utl::info FLW 943 "Memory $name clocked by [$buffer getName] from [$parent getName],\
+ beside leaf [$best getName] [ord::dbu_to_microns $best_distance] um away."
+  incr memory_count
 }
+global_connect
 
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the registers' mean clock arrival, which the SDC measures only once
