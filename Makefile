@@ -55,8 +55,7 @@ clock-report: cts
 
 .PHONY: accumulator-report
 accumulator-report:
-	CNB_ODB=$(FLOW_RESULTS)/6_final.odb CNB_SPEF=build/signoff/cnb/parasitics/SS.spef \
-	  openroad -exit -threads 4 scripts/accumulator_path.tcl
+	openroad -exit -threads 4 scripts/accumulator_path.tcl
 
 .PHONY: views
 VIEWS = build/views
@@ -80,8 +79,7 @@ signoff: finish
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk --chains
 	bash tests/scan/run_scan_flush.sh --odb $(FLOW_RESULTS)/6_final.odb
 	bash tests/reset/run_reset.sh
-	CNB_ODB=$(FLOW_RESULTS)/6_final.odb CNB_SPEF=build/signoff/cnb/parasitics/SS.spef \
-	  openroad -exit -threads 4 scripts/accumulator_path.tcl
+	openroad -exit -threads 4 scripts/accumulator_path.tcl
 	exit $$(cat build/signoff.exit)
 
 # CONTINUOUS INTEGRATION
