@@ -396,6 +396,15 @@ lane, the normalizer and the stream registers when idle. The test
 enable is ``scan_en``. Each gate's enable includes its domain's
 internal reset, so gated flip-flops see clock edges during reset.
 
+The clock tree is built from LVT buffers, with its wires estimated on
+M5. The memories' clock pins are taken off ``core_clk`` before the tree
+is built, since the tree builder would give them a branch of their own,
+clocked well ahead of the registers. Afterwards each memory gets a
+leaf buffer of its own, driven from the net that drives the register
+leaf nearest to its pin. Memories are then clocked at the registers'
+depth, and no register leaf carries a memory's 25 fF clock pin. The
+limit on clock pin slew is 60 ps at TT.
+
 Crossings
 ~~~~~~~~~
 
