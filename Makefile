@@ -8,7 +8,7 @@ CONFIG := signoff/cnb.toml
 # TESTS
 
 .PHONY: test ci unit model-test cases bench reset-four-state
-test: unit model-test bench reset-four-state
+test: unit model-test bench reset-four-state formal
 
 unit:
 	bash tests/unit/run_arith.sh
@@ -27,6 +27,10 @@ bench:
 
 reset-four-state:
 	bash tests/reset/run_reset.sh
+
+.PHONY: formal
+formal:
+	bash tests/formal/run_scale_proof.sh
 
 # FLOW
 
