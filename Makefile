@@ -63,13 +63,13 @@ accumulator-report:
 
 .PHONY: views
 VIEWS = build/views
-VIEW_ENV = CNB_ODB=$(FLOW_RESULTS)/6_final.odb CNB_SPEF=$(FLOW_RESULTS)/6_final.spef CNB_VIEWS=$(VIEWS)
-views: finish
+VIEW_ENV = CNB_ODB=$(ECO_RESULTS)/6_final.odb CNB_SPEF=$(ECO_RESULTS)/6_final.spef CNB_VIEWS=$(VIEWS)
+views: eco
 	$(VIEW_ENV) CNB_CORNER=none openroad -exit -threads 4 scripts/views.tcl
 	$(VIEW_ENV) CNB_CORNER=SS openroad -exit -threads 4 scripts/views.tcl
 	$(VIEW_ENV) CNB_CORNER=FF openroad -exit -threads 4 scripts/views.tcl
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/cnb.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/cnb.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/cnb.gds
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/cnb.spef
 	cp constraints/cnb_func.sdc constraints/cnb_shift.sdc constraints/cnb_clocks.sdc constraints/cnb_paths.sdc $(VIEWS)/
 
 .PHONY: scan-flush
@@ -77,11 +77,11 @@ scan-flush: place-global
 	bash tests/scan/run_scan_flush.sh --odb $(GLOBAL_PLACED_ODB)
 
 # The whole run, then the project's own checks on the same layout.
-signoff: finish
-	$(SIGNOFF) run $(CONFIG); echo $$? > build/signoff.exit
-	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb \
+signoff: eco
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS); echo $$? > build/signoff.exit
+	openroad -python -exit scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk --chains
-	bash tests/scan/run_scan_flush.sh --odb $(FLOW_RESULTS)/6_final.odb
+	bash tests/scan/run_scan_flush.sh --odb $(ECO_RESULTS)/6_final.odb
 	bash tests/reset/run_reset.sh
 	openroad -exit -threads 4 scripts/accumulator_path.tcl
 	exit $$(cat build/signoff.exit)

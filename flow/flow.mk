@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # From timing repair after placement on, repair may use SLVT.
 ORFS_LATE = $(ORFS) ALLOW_SLVT=1
 
-.PHONY: FORCE synth floorplan place place-global cts route finish check-place placed-image flow-report
+.PHONY: FORCE synth floorplan place place-global cts route finish eco check-place placed-image routed-image flow-report
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -73,6 +73,26 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_LATE) do-finish
 	$(ORFS_LATE) do-gds
 
+# ECO
+# Hold repair on the routed layout, timed with the sign-off extraction of that layout, then
+# incremental routing and fill. The result is a flow variant of its own, finished by the
+# flow's own report and GDS steps.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/cnb/eco
+ECO_SPEF    := build/signoff/route/parasitics
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_SPEF)/SS.spef: $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -D layout=base --only parasitics --out build/signoff/route
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_SPEF)/SS.spef $(FLOW_DIR)/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco CNB_ECO_HOLD_MARGIN=10 \
+	  CNB_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF)/SS.spef) CNB_ECO_SPEF_FAST=$(abspath $(ECO_SPEF)/FF.spef)
+	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+
 # REPORTS
 # Area, utilization by the floorplan's definition, Vt mix and the worst setup paths at the
 # slow corner after placement.
@@ -88,6 +108,14 @@ placed-image: $(FLOW_WORK)/cnb_placed.png
 $(FLOW_WORK)/cnb_placed.png: $(PLACED_ODB) $(FLOW_DIR)/image.py
 	$(ORFS) 3_place.odb.def
 	klayout -zz -rd def_file=$(FLOW_RESULTS)/3_place.odb.def -rd image=$@ \
+	  -rd lef_files="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" \
+	  -r $(FLOW_DIR)/image.py
+
+routed-image: $(FLOW_WORK)/cnb_routed.png
+
+$(FLOW_WORK)/cnb_routed.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/image.py
+	klayout -zz -rd def_file=$(ECO_RESULTS)/6_final.def -rd image=$@ -rd routed=1 \
 	  -rd lef_files="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" \
 	  -r $(FLOW_DIR)/image.py

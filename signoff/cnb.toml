@@ -2,10 +2,29 @@ include = "signoff/cnb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The signed-off layout is the routed one after the hold ECO (flow variant eco). The routed
+# layout before it (variant base) is judged only for its parasitics, which the ECO times with.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/asap7/cnb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cnb/base/6_final.odb"
-gds = "build/flow/results/asap7/cnb/base/6_final.gds"
+odb = "build/flow/results/asap7/cnb/$layout/6_final.odb"
+gds = "build/flow/results/asap7/cnb/$layout/6_final.gds"
+
+# The ECO adds and resizes buffers and places them in free sites. Fill is removed and placed
+# again around them, so placement is not held, but no logic, pin, outline or clock tree cell.
+[frozen]
+start = "build/flow/results/asap7/cnb/base/6_final.odb"
+keep = ["logic", "pins", "outline", "clock_tree"]
+
+# The test mode port is kept for the chip's test controller. The block needs no test mode
+# select: it has no asynchronous reset, clock mux or reset bypass, and its reset synchronizers
+# stay out of the chains, driven by the reset pins in test as in operation.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test mode port of the interface; no logic of this block needs a test mode select"
 
 [[mode]]
 name = "func"
