@@ -88,6 +88,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SPEF)/SS.spef $(FLOW_DIR)/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_eco CNB_ECO_HOLD_MARGIN=10 \
 	  CNB_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF)/SS.spef) CNB_ECO_SPEF_FAST=$(abspath $(ECO_SPEF)/FF.spef)

@@ -54,3 +54,13 @@ Runs
      - 0
      - 11,206
      - ``r04_first_route.rst``
+   * - 05
+     - ``0fb9deb`` (layout), ``c573cda`` (ECO, sign-off)
+     - GDS, hold ECO, whole sign-off run (PASS)
+     - +24.9 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF); -2.3 before the ECO
+     - 0
+     - 0
+     - 11,369
+     - ``r05_stitched_route.rst``
