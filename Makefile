@@ -88,5 +88,18 @@ signoff: eco
 
 # CONTINUOUS INTEGRATION
 
-.PHONY: ci
-ci: cases test signoff-function check-place signoff-early floorplan-targets scan-flush
+# The RTL checks and the flow to global placement share nothing, so they run side by side,
+# four threads each. Each side's output goes to its own log, printed when both have ended.
+.PHONY: ci ci-rtl ci-layout
+ci: cases
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-layout > build/ci-layout.log 2>&1; layout=$$?; \
+	wait $$rtl; rtl_status=$$?; \
+	cat build/ci-rtl.log build/ci-layout.log; \
+	echo "RTL checks exit $$rtl_status, layout checks exit $$layout"; \
+	test $$rtl_status -eq 0 && test $$layout -eq 0
+
+ci-rtl: test signoff-function
+
+ci-layout: check-place signoff-early floorplan-targets scan-flush
