@@ -125,3 +125,15 @@ data, slack +411.7 ps at SS, hold +89.8 ps.
 
 Signal wiring after the ECO: M2 blue, M3 green, M4 violet, M5 orange,
 M6 teal, M7 olive; the keep-out in red.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` from a clean clone of commit ``e948ef2`` (run 06, four
+threads) was started to confirm that the whole chain rebuilds. Its
+databases had the same hashes as run 05's up to the clock tree. From
+global routing on the hashes differ, but the global and detailed
+routing logs match run 05's line for line: the same repairs, the same
+violations after each iteration, 452,958 um of wire and 844,265 vias.
+Run 06 was not completed in this session, so its ECO and sign-off
+were not run and none of its figures are used.
