@@ -73,3 +73,9 @@ max = 160
 figure = "iteration_cycles_at_4_lanes"
 value = "bench_max_iteration_cycles * bench_lanes / 4"
 max = 5600
+
+# Outline fixed at RTL freeze: die 229.446 x 177.960 um (core 227.286 x 175.800 um, 54% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 40832.0
+max = 40832.5
