@@ -32,6 +32,16 @@ reset-four-state:
 formal:
 	bash tests/formal/run_scale_proof.sh
 
+# The bench runs with a turnaround monitor bound in, then the planted two-stage coefficient
+# delay, which the monitor must report.
+.PHONY: turnaround
+turnaround:
+	bash tests/turnaround/run_turnaround.sh
+	bash tests/turnaround/run_turnaround.sh --patch tests/faults/coefficient_stage.patch \
+	  > build/turnaround/fault.txt 2>&1; status=$$?; cat build/turnaround/fault.txt; \
+	  test $$status -ne 0 && grep -q "coefficient turnaround 10 cycles, limit 9" build/turnaround/fault.txt
+	@echo "turnaround monitor fires on the planted fault"
+
 # FLOW
 
 include flow/flow.mk
@@ -56,6 +66,29 @@ floorplan-targets: place-global
 .PHONY: clock-report
 clock-report: cts
 	CNB_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -threads 4 scripts/clock_report.tcl
+
+# The worst paths by class, one timing session per mode and corner of a whole sign-off run.
+# TIMING_SESSIONS names another run's timing folder.
+.PHONY: timing-record
+TIMING_SESSIONS ?= build/signoff/cnb/timing
+timing-record:
+	CNB_SESSION=$(TIMING_SESSIONS)/func/SS/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	CNB_SESSION=$(TIMING_SESSIONS)/func/FF/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	CNB_SESSION=$(TIMING_SESSIONS)/shift/SS/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	CNB_SESSION=$(TIMING_SESSIONS)/shift/FF/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	$(PYTHON) scripts/timing_excerpt.py build/timing-record runs/excerpts/timing_paths.txt
+
+# Clock figures of the signed-off layout, in the same run's extraction, at SS and at TT.
+.PHONY: clock-record
+clock-record: timing-record
+	mkdir -p build/clock-record
+	for corner in SS TT; do \
+	  CNB_ODB=$(TIMING_SESSIONS)/../layout/final.odb CNB_SPEF=$(TIMING_SESSIONS)/../parasitics/$$corner.spef \
+	    CNB_CORNER=$$corner openroad -exit -threads 4 scripts/clock_report.tcl > build/clock-record/$$corner.txt \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/clock_excerpt.py --report SS=build/clock-record/SS.txt --report TT=build/clock-record/TT.txt \
+	  --gates build/timing-record/func_SS.txt --run build/signoff/cnb --out runs/excerpts/clock_tree.txt
 
 .PHONY: accumulator-report
 accumulator-report:

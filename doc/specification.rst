@@ -287,6 +287,75 @@ read-write port, read data 218 ps after the clock (typical view only).
 Consecutive words of a row lie in different banks, so each bank is
 enabled in one cycle of four during R Q.
 
+Size
+----
+
+The requirements estimate about 50,000 placed cells. The frozen RTL
+synthesizes to 85,576 standard cells at four lanes, and the final
+layout holds 90,328 placed cells once scan, the clock tree, hold
+buffers and timing repair are added. We correct the planned size to
+100,000 cells instead of padding or cutting the design. The sign-off
+limits hold that figure.
+
+Standard cells by unit, from the flow's synthesis statistics
+(``scripts/size_by_unit.py``), against the estimate made before any
+RTL existed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+   * - Lanes, four
+     - 22,000
+     - 53,795 (13,019 to 13,844 each)
+   * - Output FIFO (``u_stream_out``)
+     - 2,000
+     - 9,271
+   * - Normalizer (``u_rsqrt``)
+     - 3,500
+     - 6,801
+   * - Lane sum, accumulator, rounding
+     - 1,500
+     - 4,944
+   * - Stream input, weight and basis stores, result beat
+     - 2,500
+     - 3,683
+   * - Covariance capture and bank mux
+     - 2,000
+     - 2,784
+   * - Sequencer
+     - 2,000
+     - 2,219
+   * - Register ring, node and reset synchronizers
+     - 1,500
+     - 2,051
+   * - Clock gates and top-level buffers
+     - 0
+     - 28
+   * - Total
+     - 37,000
+     - 85,576
+
+Three units carry the difference:
+
+- A lane is 2.4 times its estimate. The two-stage complex multiplier
+  keeps its products in carry-save form across the stage register
+  (254 flip-flops a lane), and the delay-oriented mapping that closes
+  941 ps spends cells for speed.
+- The output FIFO holds its 16 beats in flip-flops, with a read mux on
+  every bit.
+- The normalizer's seed table and Newton step are mapped for delay as
+  well.
+
+Three lanes would remove one lane (about 13,450 cells) and add a beat
+former on the read and write paths, because a beat of four elements is
+one memory word only at four lanes. That gives about 72,000 cells
+before the beat former, still far from 50,000. We keep four lanes,
+which meet both cycle targets without a beat former (projection 143
+cycles against 160, one iteration 5,152 against 5,600).
+
 Floorplan
 ---------
 
