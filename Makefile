@@ -94,16 +94,30 @@ clock-record: timing-record
 accumulator-report:
 	openroad -exit -threads 4 scripts/accumulator_path.tcl
 
-.PHONY: views
+# The hand-off views of the ECO layout. The timing models and cnb.spef take the sign-off tool's
+# own extraction of that layout, the parasitics the block is signed off with. It has one RC
+# corner, so its SS and FF files hold the same extraction. Each model has a session of its own.
+.PHONY: views views-check
 VIEWS = build/views
-VIEW_ENV = CNB_ODB=$(ECO_RESULTS)/6_final.odb CNB_SPEF=$(ECO_RESULTS)/6_final.spef CNB_VIEWS=$(VIEWS)
-views: eco
-	$(VIEW_ENV) CNB_CORNER=none openroad -exit -threads 4 scripts/views.tcl
-	$(VIEW_ENV) CNB_CORNER=SS openroad -exit -threads 4 scripts/views.tcl
-	$(VIEW_ENV) CNB_CORNER=FF openroad -exit -threads 4 scripts/views.tcl
+VIEW_PARASITICS = $(VIEWS)/signoff/parasitics
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) CNB_ODB=$(ECO_RESULTS)/6_final.odb CNB_VIEWS=$(VIEWS)
+views: eco $(VIEW_PARASITICS)/SS.spef
+	rm -rf $(VIEWS)/cnb* $(VIEWS)/model_sdc $(VIEWS)/layout.txt
+	$(VIEW_ENV) openroad -exit -threads 4 scripts/views.tcl
+	$(VIEW_ENV) CNB_CORNER=SS CNB_SPEF=$(VIEW_PARASITICS)/SS.spef openroad -exit -threads 4 scripts/views_liberty.tcl
+	$(VIEW_ENV) CNB_CORNER=FF CNB_SPEF=$(VIEW_PARASITICS)/FF.spef openroad -exit -threads 4 scripts/views_liberty.tcl
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/cnb.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/cnb.spef
-	cp constraints/cnb_func.sdc constraints/cnb_shift.sdc constraints/cnb_clocks.sdc constraints/cnb_paths.sdc $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/cnb.v
+	cp $(VIEW_PARASITICS)/SS.spef $(VIEWS)/cnb.spef
+
+$(VIEWS)/signoff/parasitics/SS.spef: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(VIEWS)/signoff
+
+# Reads back what make views left in build/views and compares a few arcs with flat timing, then
+# plants one fault at a time in a copy, each of which the check must refuse.
+views-check:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/views_check.py --arcs runs/excerpts/views_arcs.txt
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/views_check.py --damage all
 
 .PHONY: scan-flush
 scan-flush: place-global

@@ -1,38 +1,109 @@
-# Hand-off views of the routed block, one corner per session for the timing model.
-# openroad -exit scripts/views.tcl with CNB_ODB, CNB_SPEF, CNB_VIEWS (output folder)
-# and CNB_CORNER (SS, FF, or none for the layout views).
-set platform /opt/orfs/flow/platforms/asap7
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-}
-set corner $::env(CNB_CORNER)
 set views $::env(CNB_VIEWS)
 file mkdir $views
+read_db $::env(CNB_ODB)
+set block [ord::get_db_block]
+set record [open $views/layout.txt w]
+puts $record "Written by scripts/views.tcl from $::env(CNB_ODB)"
+close $record
 
-# LIBRARIES
-if {$corner ne "none"} {
-  foreach pattern [list *_LVT_${corner}_* *_SLVT_${corner}_* *INVBUF_RVT_${corner}_*] {
-    foreach lib [glob $platform/lib/NLDM/$pattern] {
-      read_liberty $lib
+# ABSTRACT
+# M9 holds nothing but the supply pins, and the bloated obstruction on M9 would cover them, so
+# the abstract keeps M1 to M8 obstructed and leaves M9 to the pins. The unbloated abstract shows
+# every M9 shape of the layout, and one outside the pins stops here.
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend pin_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {double($value) / [$block getDbUnitsPerMicron]}
+        }]
+      }
     }
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+}
+if {![llength $pin_boxes]} {
+  error "The layout has no pin on M9."
 }
 
-# DESIGN
-read_db $::env(CNB_ODB)
-
-# LAYOUT VIEWS
-if {$corner eq "none"} {
-  write_abstract_lef -bloat_occupied_layers $views/cnb.lef
-  write_verilog $views/cnb.v
-  exit
+write_abstract_lef -bloat_factor 0 $views/cnb_shapes.lef
+set source [open $views/cnb_shapes.lef]
+set layer ""
+set shapes 0
+while {[gets $source line] >= 0} {
+  regexp {^\s+LAYER\s+(\S+)\s*;} $line -> layer
+  if {$layer ne "M9" || ![regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+    continue
+  }
+  incr shapes
+  set inside 0
+  foreach pin $pin_boxes {
+    lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+    if {$x0 >= $pin_x0 - 0.0005 && $y0 >= $pin_y0 - 0.0005 && $x1 <= $pin_x1 + 0.0005 && $y1 <= $pin_y1 + 0.0005} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    error "The layout has an M9 shape outside the supply pins at $x0 $y0 $x1 $y1."
+  }
+}
+close $source
+file delete $views/cnb_shapes.lef
+if {!$shapes} {
+  error "The unbloated abstract shows no M9 shape, not even the supply pins."
 }
 
-# TIMING VIEW
-set ::clock_tree_built 1
-set ::cnb_timing_view 1
-read_sdc constraints/cnb_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(CNB_SPEF)
-write_timing_model -library_name cnb_[string tolower $corner] $views/cnb_[string tolower $corner].lib
+write_abstract_lef -bloat_occupied_layers $views/cnb_bloated.lef
+set source [open $views/cnb_bloated.lef]
+set target [open $views/cnb.lef w]
+set section ""
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s+OBS\s*$} $line]} {
+    set section obs
+  } elseif {[regexp {^\s+END\s*$} $line]} {
+    set section ""
+  }
+  if {[string match obs* $section] && [regexp {^\s+LAYER\s+(\S+)\s*;} $line -> layer]} {
+    set section [expr {$layer eq "M9" ? "obs M9" : "obs"}]
+  }
+  if {$section eq "obs M9"} {
+    continue
+  }
+  puts $target $line
+}
+close $source
+close $target
+file delete $views/cnb_bloated.lef
+
+# CONSTRAINTS
+# The parent gets the sign-off constraints of both modes. The models are written from a copy
+# without set_driving_cell and set_load. write_timing_model counts the clock port's driver into
+# every arc, and the SDC's arrival queries fix the output loads into the nets before the writer
+# sets them aside, so that each clock to output table would count its load twice.
+set model_sdc $views/model_sdc
+file mkdir $model_sdc
+foreach name {cnb_func.sdc cnb_shift.sdc cnb_clocks.sdc cnb_paths.sdc} {
+  file copy -force constraints/$name $views/$name
+}
+foreach name {cnb_func.sdc cnb_clocks.sdc cnb_paths.sdc} {
+  set source [open constraints/$name]
+  set target [open $model_sdc/$name w]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
+      if {[string index $line end] eq "\\"} {
+        error "constraints/$name continues a set_driving_cell or set_load line, which the copy can't drop."
+      }
+      continue
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  set copy [open $model_sdc/$name]
+  set text [read $copy]
+  close $copy
+  if {[regexp {set_driving_cell|set_load} $text]} {
+    error "$model_sdc/$name still holds set_driving_cell or set_load."
+  }
+}
