@@ -8,7 +8,7 @@ CONFIG := signoff/cnb.toml
 # TESTS
 
 .PHONY: test ci unit model-test cases bench reset-four-state
-test: unit model-test bench reset-four-state formal
+test: unit model-test bench reset-four-state formal clock-gate
 
 unit:
 	bash tests/unit/run_arith.sh
@@ -28,9 +28,14 @@ bench:
 reset-four-state:
 	bash tests/reset/run_reset.sh
 
-.PHONY: formal
+.PHONY: formal clock-gate
 formal:
 	bash tests/formal/run_scale_proof.sh
+	bash tests/formal/run_beat_reset_proof.sh
+	bash tests/formal/run_cov_hold_proof.sh
+
+clock-gate:
+	bash tests/clock_gate/run_clock_gate.sh
 
 # The bench runs with a turnaround monitor bound in, then the planted two-stage coefficient
 # delay, which the monitor must report.
