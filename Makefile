@@ -136,6 +136,7 @@ signoff: eco
 	bash tests/scan/run_scan_flush.sh --odb $(ECO_RESULTS)/6_final.odb
 	bash tests/reset/run_reset.sh
 	openroad -exit -threads 4 scripts/accumulator_path.tcl
+	$(MAKE) --no-print-directory turnaround
 	exit $$(cat build/signoff.exit)
 
 # CONTINUOUS INTEGRATION
