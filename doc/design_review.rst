@@ -44,7 +44,9 @@ First review
      - Serious as raised, no change to the bound
      - The 9-cycle bound covers rounded inner products; the scale has
        its own bound of 14 cycles. Both are RTL assertions
-     - Every bench run; the planted fault that adds a coefficient stage
+     - Every bench run; the turnaround monitor (``make turnaround``),
+       which prints each run's figures; the planted fault that adds a
+       coefficient stage
    * - R5
      - Repeated iterations read the same half and recompute one result
      - Serious
@@ -64,7 +66,8 @@ First review
      - Every gate's enable includes its domain's internal reset
      - Bench runs from random start states (``+verilator+rand+reset+2``);
        the four-state reset simulation (``tests/reset/run_reset.sh``);
-       gate-level runs are not run yet
+       the sign-off gate-level runs from random and all-ones starts on
+       both netlists; the clock gate test (``make clock-gate``)
    * - R8
      - A quiet covariance leaves the basis stuck at zero
      - Serious

@@ -64,3 +64,13 @@ Runs
      - 0
      - 11,369
      - ``r05_stitched_route.rst``
+   * - 07
+     - ``dee923d``
+     - Clean checkout to GDS, hold ECO, whole sign-off run (PASS)
+     - +24.9 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 11,369
+     - ``r07_clean_checkout.rst``
