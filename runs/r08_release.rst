@@ -16,17 +16,31 @@ checks on it, followed by ``make clock-record``. The commit changes no input of 
 07. It adds the turnaround monitor, the clock gate test, two proofs,
 the views and the record scripts.
 
-STAGE_TABLE
+Detailed routing took 77 minutes (peak 26.8 GB) and was held for 20
+minutes while run 07's ECO used the memory.
 
 Result
 ------
 
-RESULT_TEXT
+``SIGNOFF PASS cnb: 30 passed; not applicable: lock, antenna, rebuilt,
+levels``. The goals check passed its four items (projection 143
+cycles, iteration 5,152, and both bounds of the outline goal at
+40,832.2 um2), and ``record`` passed its 20 figures against
+``runs/signoff.csv`` of run 07. ``make views-check`` read back every
+view and refused its five planted faults. The own checks passed on the same layout:
+the floorplan and scan targets, the flush of all 17 chains, the
+four-state reset simulation, the accumulator report (423 ps register
+to register, slack +411.72 ps, ``runs/excerpts/accumulator_setup.txt``)
+and the turnaround monitor (8 cycles in all 11 runs, 10 on the planted
+fault, which fails).
 
 Comparison with run 07
 ----------------------
 
-COMPARISON_TEXT
+Nothing differs. Every numeric figure of the sign-off report equals
+run 07's (and so run 05's): setup +24.873 ps at SS, hold +10.085 ps at
+FF, clock pin slew 41.853 ps, 90,328 placed cells. The routing logs
+show the same violations after each iteration.
 
 What limits the margins
 -----------------------

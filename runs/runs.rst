@@ -74,3 +74,13 @@ Runs
      - 0
      - 11,369
      - ``r07_clean_checkout.rst``
+   * - 08
+     - ``1b57841`` (release 1.0)
+     - Clean checkout to GDS, hold ECO, whole sign-off run with ``--release`` (PASS), views
+     - +24.9 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 11,369
+     - ``r08_release.rst``

@@ -10,86 +10,110 @@ accumulator, a seed-table normalizer and a sequencer work on seven
 256x128 SRAMs, behind two AXI4-Stream inputs, one AXI4-Stream output
 and a register ring on `ring_clk`.
 
-![Placed layout of run 05: macro row on the north edge, lanes below, keep-out in red](doc/images/cnb_placed.png)
+![Routed layout of the release: macro row on the north edge, lanes below, keep-out in red](doc/images/cnb_routed.png)
 
-The design is **signed off**: the whole sign-off run on the routed
-and ECO-repaired layout of run 05 gave `SIGNOFF PASS` (29 checks
-passed, commit `c573cda`), and the project's own checks passed on the
-same layout.
+**Release 1.0 is commit `1b57841`** (tag `v1.0`). The release
+run (run 08) is `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of that commit at four threads. It rebuilt the layout from
+synthesis, ran the hold ECO and the whole sign-off run in modes `func`
+and `shift`, and gave `SIGNOFF PASS`: 30 checks passed, among them the three goals
+and `record` (20 figures within 2% of `runs/signoff.csv`), with lock,
+antenna, rebuilt and levels not applicable. `make views` built every
+hand-off view from the same layout, and `make views-check` read them
+back.
 
 ## Targets and results
 
-Figures come from run 05 (layout from commit `0fb9deb`, hold ECO and
-sign-off at commit `c573cda`, routed with 0 violations), the bench run
-`workload` and the project's own checks on the same layout, as each
-row says. Records are in `runs/`.
+Every figure comes from run 08 at commit `1b57841`: the
+sign-off report, the bench run `workload` inside it, and the own
+checks and reports run on the same layout. Records are in `runs/`.
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +24.9 ps | sign-off `slack`, run 05 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps (FF), +19.8 ps (SS) | sign-off `slack`, run 05 | met |
-| shift mode, both clocks 10 ns | slack >= 0 | setup +5.67 ns, hold +10.1 ps | sign-off `slack`, run 05 | met |
-| ring_clk setup | 8 ns | met | sign-off `slack`, run 05 | met |
-| Projection, one beam at 4 lanes | <= 160 cycles | 143 | bench `workload` | met |
-| One subspace iteration at 4 lanes | <= 5,600 cycles | 5,152 | bench `workload` | met |
-| Coefficient turnaround | <= 9 cycles | 8, asserted in every bench run | RTL assertion | met |
-| Accumulator | single cycle, no exception | 423 ps register to register, slack +411.7 ps, plain max path | `make accumulator-report` in the sign-off timing session, `runs/excerpts/accumulator_setup.txt` | met |
-| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 34.9 ps (limit 47.1); `sdc` 21 of 21 | sign-off, run 05 | met |
-| Clock pin slew | <= 60 ps at TT | 41.9 ps | sign-off `clocks`, run 05 | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +24.9 ps | sign-off `slack` | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps (FF), +19.8 ps (SS) | sign-off `slack` | met |
+| shift mode, both clocks 10 ns | slack >= 0 | setup +5.67 ns, hold +10.1 ps | sign-off `slack` | met |
+| ring_clk setup | 8 ns | met | sign-off `slack` | met |
+| Projection, one beam at 4 lanes | <= 160 cycles | 143 | sign-off goal, bench `workload` | met |
+| One subspace iteration at 4 lanes | <= 5,600 cycles | 5,152 | sign-off goal, bench `workload` | met |
+| Coefficient turnaround | <= 9 cycles | 8 in each of the 11 bench runs (16 to 530 vectors a run); the planted two-stage fault reads 10 and fails | `make turnaround`, RTL assertion | met |
+| Accumulator | single cycle, no exception | 423 ps register to register, slack +411.7 ps at SS, plain max path | `make accumulator-report` in the sign-off timing session, `runs/excerpts/accumulator_setup.txt` | met |
+| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 34.9 ps (limit 47.1); `sdc` 21 of 21 | sign-off | met |
+| Clock pin slew | <= 60 ps at TT | 41.9 ps | sign-off `clocks` | met |
 | SLVT share | <= 28% of cells | 0.2% (225 of 90,328) | `check_floorplan.py` on the final layout | met |
 | Starting utilization | 54% | 54.00% | `check_floorplan.py` | met |
-| Outline | rectangle about 1.3:1, wider than tall | core 227.3 x 175.8 um (1.293), die 229.4 x 178.0 um | `check_floorplan.py` | met; fixed at RTL freeze |
-| Keep-out | 40 x 40 um at the southeast corner, no cells, rows or M1-M4 | clean after routing | `check_floorplan.py`, run 05 | met |
-| Pin edges | streams in west, out east, ring and clocks north | as required | `check_floorplan.py` | met |
-| Routing layers | signals M1-M7, power M8-M9 | no signal above M7; supply pins on M9 | `check_floorplan.py`, run 05 | met |
-| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% (11.3 mV) at 78.1 mW | sign-off `ir`, run 05 | met (estimate: the SRAM views are typical only) |
+| Outline | rectangle about 1.3:1, fixed at RTL freeze | die 229.446 x 177.960 um, 40,832.2 um2 (goal 40,832.0 to 40,832.5); core 227.286 x 175.800 um (1.293) | sign-off goal `die_area_um2`, `check_floorplan.py` | met |
+| Keep-out | 40 x 40 um at the southeast corner, no cells, rows or M1-M4 | clean after routing | `check_floorplan.py` | met |
+| Pin edges | streams in west, out east, ring and clocks north | as required | `check_floorplan.py`, `make views-check` | met |
+| Routing layers | signals M1-M7, power M8-M9 | no signal above M7; supply pins on M9 | `check_floorplan.py` | met |
+| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% (11.3 mV) at 78.1 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
 | Scan | full scan, 16 + 1 chains | 17 chains (472 or 473 flip-flops on core_clk, 251 on ring_clk), 7,812 of 7,816 flip-flops; flush passes | `tests/scan/run_scan_flush.sh` on the final layout | met |
-| Size | planned 100,000 cells (limits) | 85,576 synthesized, 90,328 placed | sign-off `size`, run 05 | inside the planned size |
+| Size | about 50,000 placed cells (estimate) | 85,576 synthesized, 90,328 placed; planned size corrected to 100,000 | sign-off `size`, specification section "Size" | estimate corrected, see below |
+
+The requirements estimate about 50,000 placed cells. The design is
+larger at four lanes, for three reasons given by unit in the
+specification (section "Size"): each lane is 13,000 to 13,800 cells,
+2.4 times its estimate, because the complex multiplier keeps carry-save
+products across its stage register and is mapped for delay; the
+16-entry output FIFO is 9,271 cells of flip-flops and read mux, against
+2,000; and the normalizer is 6,801, against 3,500. Three lanes would
+give about 72,000 cells before the beat former they need, still far
+from 50,000, so four lanes were kept. They meet both cycle targets
+without a beat former. The planned size is corrected to 100,000 cells,
+the figure the sign-off limits hold, and the design was neither padded
+nor cut.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and integration documents in `doc/`, with
-  the design review table.
+- Specification, interface, integration notes and design review in
+  `doc/`.
 - Bit-exact reference model (`model/`) and generated bench cases.
-- RTL of every unit, with the turnaround assertions.
+- RTL of every unit, frozen at commit `df8e1b5`.
 - Self-checking bench of 11 runs, coverage 99.4% of lines and 98.6% of
-  branches, mutants 28 of 30 and 17 of 20 in control logic.
-- Constraints for `func` and `shift`; `signoff run --early` on the
-  globally placed database passes in CI.
-- Floorplan, power grid, scan flip-flop swap and stitching by location,
-  placement, clock tree with a leaf buffer for each memory, routing,
-  the hold ECO stage (`make eco`) and GDS.
-- The whole sign-off run on that layout (`SIGNOFF PASS`), with
-  `runs/signoff.csv` recorded from it.
-- Own checks on the final layout: floorplan and scan targets
-  (`scripts/check_floorplan.py`), the scan flush of all 17 chains
-  (`tests/scan/run_scan_flush.sh`, seen to fail on a broken chain), the
-  four-state reset simulation in Icarus (`tests/reset/run_reset.sh`,
-  seen to fail with a reset of 1 or 3 `core_clk` cycles) and the
-  accumulator report.
-- A formal proof that the scale pass never waits at its last beat
-  (`make formal`), which shows one surviving mutant to be equivalent.
+  branches, sign-off mutants 28 of 30 and 17 of 20 in control logic.
+- Own checks for the five mutants that the sign-off bench cannot see:
+  the clock gate test, and proofs of the scale pass accept, the beat
+  counter reset and the covariance capture hold (`make formal`,
+  `make clock-gate`, reasons in `tb/README.md`).
+- Constraints for `func` and `shift`, floorplan, power grid, scan,
+  clock tree with a leaf buffer for each memory, routing, the hold ECO
+  stage and GDS, all rebuilt from a clean checkout in the release run.
+- The whole sign-off run with `--release` on the release layout, and
+  `runs/signoff.csv` recorded by the clean-checkout run 07, whose
+  figures the release run repeats.
+- Own checks on the release layout: floorplan and scan targets, the
+  scan flush of all 17 chains, the four-state reset simulation, the
+  accumulator report and the turnaround monitor.
+- Hand-off views and their read-back check, and the timing and clock
+  tree records in `runs/excerpts/`.
 
 Open, and written down:
-- Five mutants survive, each with its reason in `tb/README.md`. Two are
-  clock gate enables that change only power. No bench run can see them
-  without probing inside the design, which the gate-level runs of the
-  same bench cannot do.
-- `scan_mode` is read by no logic of this block. It stays in the
-  interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
+- The sign-off tool still counts five survivors, since its bench stays
+  at the ports and its own equivalence check does not settle them. Two
+  are clock gate enables that change only power, seen by the clock gate
+  test but by no bench at the ports and no gate-level run. The
+  covariance hold proof has a shallow control, refuted before any
+  read.
 - Power and IR drop rest on the memories' typical-only views, so they
   are estimates.
 - The hold margin left at FF is 10.1 ps, which the ECO stage was set to
   reach. Flat timing with a parent level may read a few ps less.
+- The Liberty models have no early clock-to-output table. The writer
+  uses the late table for both, so hold at the top on paths leaving the
+  block reads up to 142 ps optimistic, and those paths must be timed
+  flat (`doc/integration.rst`).
+- The hand-off SDCs compute port delays with the sign-off tool's
+  `sdc.tcl`, which the top must have at hand.
+- `scan_mode` is read by no logic of this block. It stays in the
+  interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
 - `signoff/pending` is empty and has been removed.
 
 ## RTL freeze
 
-The RTL is frozen at commit `df8e1b5` (the last change to `rtl/`).
-Later RTL changes need a reason from a report, a review or a failing
-test. The outline that gives 54% starting utilization by the
-specification's definition, from the synthesis of that RTL:
+The RTL is frozen at commit `df8e1b5` (the last change to `rtl/`). The
+outline that gives 54% starting utilization by the specification's
+definition, from the synthesis of that RTL:
 
 | Quantity | Value |
 |---|---|
@@ -109,14 +133,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | Unit benches, model self-test, top-level bench, four-state reset simulation, scale pass proof |
-| `make ci` | What CI runs: cases regenerated and compared, `make test`, the function checks of `signoff`, the flow through global placement with its checks, `signoff --early`, and `scripts/check_floorplan.py` |
+| `make test` | Unit benches, model self-test, top-level bench, four-state reset simulation, the three proofs, the clock gate test |
+| `make ci` | What CI runs: cases regenerated and compared, `make test`, the function checks of `signoff`, and beside them the flow through global placement with its checks, `signoff --early` and the scan flush |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages into `build/flow/`; each stage restarts from the previous stage's database |
 | `make eco` | Hold repair on the routed layout with its sign-off extraction, incremental routing, fill and GDS (flow variant `eco`) |
-| `make signoff` | The flow to the ECO layout, the whole sign-off run on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then the own checks |
-| `make formal` | The scale pass proof (part of `make test`) |
+| `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
+| `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, SDCs, Liberty at SS and FF), then their read-back, the arc comparison `runs/excerpts/views_arcs.txt` and five planted faults the check must refuse |
+| `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run |
+| `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
+| `make formal`, `clock-gate` | The three proofs with their controls; the clock gate test and its two mutants |
 | `make placed-image`, `routed-image` | Layout pictures into `build/flow/` |
-| `make scan-flush`, `reset-four-state` | Own checks: the scan flush of every chain, the four-state reset simulation |
-| `make clock-report`, `accumulator-report` | Own reports: clock insertion, skew and pin slew after the tree; the accumulator's paths in the last whole sign-off run's timing session |
+| `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
 
 `build/` is not part of the repository. Logs and databases stay there.

@@ -10,8 +10,8 @@ eleven runs listed at its top, which are also the plusargs of
 
 We reran the sign-off mutant check (`signoff run signoff/cnb.toml --only
 lock,design,bench,coverage,mutants -j 4`) on the tree that adds the clock
-gate test and the two proofs below, at commit `a29776d`, whose RTL and
-bench are those of this commit. It catches 28 of
+gate test and the two proofs below, at commit `a29776d`, and the
+release run 08 (commit `1b57841`) gave the same figures. It catches 28 of
 30 drawn mutants (2 more proved equivalent by the tool) and 17 of 20 in
 control logic, so both bars pass. The same five survive, because the tool
 judges them only with the sign-off bench and its own equivalence check,
