@@ -99,7 +99,8 @@ FF are short: lane to lane across two lane clock gate branches, the
 stream input registers into the memories, the covariance capture
 registers, and the stream data inputs into their registers. A target
 of 15 ps in the ECO stage would be tried first. The stream data inputs
-have 293 ps of setup slack at SS (``cov_tdata`` 297.9, ``wgt_tdata``
+have 293 ps of setup slack at SS (queried in run 07's func SS session,
+whose figures equal this run's: ``cov_tdata`` 297.9, ``wgt_tdata``
 293.2), so hold buffers there cost no period. Beyond that, the lane
 branches would be balanced more closely.
 
