@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # From timing repair after placement on, repair may use SLVT.
 ORFS_LATE = $(ORFS) ALLOW_SLVT=1
 
-.PHONY: FORCE synth floorplan place place-global cts route finish eco check-place placed-image routed-image flow-report
+.PHONY: FORCE synth floorplan place place-global cts route finish eco check-place placed-image routed-image \
+  floorplan-image flow-report
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -120,3 +121,20 @@ $(FLOW_WORK)/cnb_routed.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/image.py
 	  -rd lef_files="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" \
 	  -r $(FLOW_DIR)/image.py
+
+# Macro row, lanes by colour, keep-out and pin edges, from any stage's database. The picture is
+# drawn again on every call, because FLOORPLAN_ODB may name a database older than the last one
+# drawn.
+FLOORPLAN_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+floorplan-image: $(FLOW_WORK)/cnb_floorplan.png
+
+# The ECO writes its database along with its GDS.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
+
+$(FLOW_WORK)/cnb_floorplan.png: $(FLOORPLAN_ODB) $(FLOW_DIR)/floorplan_image.py $(FLOW_DIR)/floorplan_image_draw.py FORCE
+	mkdir -p $(@D)
+	openroad -python -exit $(FLOW_DIR)/floorplan_image.py --odb $(FLOORPLAN_ODB) \
+	  --json $(FLOW_WORK)/cnb_floorplan.json
+	klayout -zz -rd geometry=$(FLOW_WORK)/cnb_floorplan.json -rd image=$@ \
+	  -r $(FLOW_DIR)/floorplan_image_draw.py
