@@ -293,9 +293,10 @@ Size
 The requirements estimate about 50,000 placed cells. The frozen RTL
 synthesizes to 85,576 standard cells at four lanes, and the final
 layout holds 90,328 placed cells once scan, the clock tree, hold
-buffers and timing repair are added. We correct the planned size to
-100,000 cells instead of padding or cutting the design. The sign-off
-limits hold that figure.
+buffers and timing repair are added. The planned size is corrected to
+these measured figures, 85,576 synthesized and 90,328 placed, instead
+of padding or cutting the design. The sign-off limits cap the cell
+count at 100,000, which is a ceiling and not the planned size.
 
 Standard cells by unit, from the flow's synthesis statistics
 (``scripts/size_by_unit.py``), against the estimate made before any

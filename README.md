@@ -48,7 +48,7 @@ checks and reports run on the same layout. Records are in `runs/`.
 | Routing layers | signals M1-M7, power M8-M9 | no signal above M7; supply pins on M9 | `check_floorplan.py` | met |
 | Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% (11.3 mV) at 78.1 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
 | Scan | full scan, 16 + 1 chains | 17 chains (472 or 473 flip-flops on core_clk, 251 on ring_clk), 7,812 of 7,816 flip-flops; flush passes | `tests/scan/run_scan_flush.sh` on the final layout | met |
-| Size | about 50,000 placed cells (estimate) | 85,576 synthesized, 90,328 placed; planned size corrected to 100,000 | sign-off `size`, specification section "Size" | estimate corrected, see below |
+| Size | about 50,000 placed cells (estimate) | 85,576 synthesized, 90,328 placed; the planned size is corrected to these figures, under the sign-off ceiling of 100,000 cells | sign-off `size`, specification section "Size" | estimate corrected, see below |
 
 The requirements estimate about 50,000 placed cells. The design is
 larger at four lanes, for three reasons given by unit in the
@@ -59,9 +59,10 @@ products across its stage register and is mapped for delay; the
 2,000; and the normalizer is 6,801, against 3,500. Three lanes would
 give about 72,000 cells before the beat former they need, still far
 from 50,000, so four lanes were kept. They meet both cycle targets
-without a beat former. The planned size is corrected to 100,000 cells,
-the figure the sign-off limits hold, and the design was neither padded
-nor cut.
+without a beat former. The planned size is corrected to the measured
+85,576 synthesized and 90,328 placed cells, and the design was neither
+padded nor cut. The sign-off limits' 100,000 cells is the ceiling on
+the cell count, not the planned size.
 
 ## What is closed and what is open
 
