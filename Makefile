@@ -105,27 +105,40 @@ accumulator-report:
 	} > runs/excerpts/accumulator_setup.txt
 	grep -q "slack (MET)" runs/excerpts/accumulator_setup.txt
 
-# The hand-off views of the ECO layout. The timing models and cnb.spef take the sign-off tool's
-# own extraction of that layout, the parasitics the block is signed off with. It has one RC
-# corner, so its SS and FF files hold the same extraction. Each model has a session of its own.
+# The hand-off views of the ECO layout. The constraints and timing models come from the sign-off
+# tool's own timing sessions of that layout, one for each mode and corner, and cnb.spef is their
+# extraction. It has one RC corner, so its SS and FF files hold the same extraction.
 .PHONY: views views-check
 VIEWS = build/views
-VIEW_PARASITICS = $(VIEWS)/signoff/parasitics
+VIEW_SIGNOFF = $(VIEWS)/signoff
+VIEW_SESSIONS = func/SS func/FF shift/SS shift/FF
 VIEW_ENV = FLOW_HOME=$(FLOW_HOME) CNB_ODB=$(ECO_RESULTS)/6_final.odb CNB_VIEWS=$(VIEWS)
-views: eco $(VIEW_PARASITICS)/SS.spef
-	rm -rf $(VIEWS)/cnb* $(VIEWS)/model_sdc $(VIEWS)/layout.txt
+views: eco $(VIEW_SIGNOFF)/timing/func/SS/sta.tcl
+	rm -rf $(VIEWS)/cnb* $(VIEWS)/model_sdc $(VIEWS)/ports $(VIEWS)/work $(VIEWS)/layout.txt
+	mkdir -p $(VIEWS)/model_sdc $(VIEWS)/ports
 	$(VIEW_ENV) openroad -exit -threads 4 scripts/views.tcl
-	$(VIEW_ENV) CNB_CORNER=SS CNB_SPEF=$(VIEW_PARASITICS)/SS.spef openroad -exit -threads 4 scripts/views_liberty.tcl
-	$(VIEW_ENV) CNB_CORNER=FF CNB_SPEF=$(VIEW_PARASITICS)/FF.spef openroad -exit -threads 4 scripts/views_liberty.tcl
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/cnb.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/cnb.v
-	cp $(VIEW_PARASITICS)/SS.spef $(VIEWS)/cnb.spef
+	cp $(VIEW_SIGNOFF)/parasitics/SS.spef $(VIEWS)/cnb.spef
+	for session in $(VIEW_SESSIONS); do \
+	  $(VIEW_ENV) CNB_MODE=$${session%/*} CNB_CORNER=$${session#*/} CNB_SESSION=$(VIEW_SIGNOFF)/timing/$$session/sta.tcl \
+	    openroad -exit -threads 4 scripts/views_sdc.tcl > $(VIEWS)/sdc_$${session/\//_}.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc_$${session/\//_}.log; exit 1; }; \
+	done
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/views_check.py --views $(VIEWS) --write-parent $(VIEWS)/work
+	for session in $(VIEW_SESSIONS); do \
+	  $(VIEW_ENV) CNB_MODE=$${session%/*} CNB_CORNER=$${session#*/} bash scripts/views_models.sh $(VIEWS) \
+	    > $(VIEWS)/models_$${session/\//_}.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^Error\|views_liberty_finish" $(VIEWS)/models_*.log; exit $$status
 
-$(VIEWS)/signoff/parasitics/SS.spef: $(ECO_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(VIEWS)/signoff
+$(VIEW_SIGNOFF)/timing/func/SS/sta.tcl: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) --only timing --out $(VIEW_SIGNOFF)
 
-# Reads back what make views left in build/views and compares a few arcs with flat timing, then
-# plants one fault at a time in a copy, each of which the check must refuse.
+# Reads back what make views left in build/views as a parent would, compares every port arc of the
+# models and the slack that each SDC view gives with flat timing, then plants one fault at a time
+# in a copy, each of which the check must refuse.
 views-check:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/views_check.py --arcs runs/excerpts/views_arcs.txt
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/views_check.py --damage all

@@ -75,35 +75,3 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 file delete $views/cnb_bloated.lef
-
-# CONSTRAINTS
-# The parent gets the sign-off constraints of both modes. The models are written from a copy
-# without set_driving_cell and set_load. write_timing_model counts the clock port's driver into
-# every arc, and the SDC's arrival queries fix the output loads into the nets before the writer
-# sets them aside, so that each clock to output table would count its load twice.
-set model_sdc $views/model_sdc
-file mkdir $model_sdc
-foreach name {cnb_func.sdc cnb_shift.sdc cnb_clocks.sdc cnb_paths.sdc} {
-  file copy -force constraints/$name $views/$name
-}
-foreach name {cnb_func.sdc cnb_clocks.sdc cnb_paths.sdc} {
-  set source [open constraints/$name]
-  set target [open $model_sdc/$name w]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
-      if {[string index $line end] eq "\\"} {
-        error "constraints/$name continues a set_driving_cell or set_load line, which the copy can't drop."
-      }
-      continue
-    }
-    puts $target $line
-  }
-  close $source
-  close $target
-  set copy [open $model_sdc/$name]
-  set text [read $copy]
-  close $copy
-  if {[regexp {set_driving_cell|set_load} $text]} {
-    error "$model_sdc/$name still holds set_driving_cell or set_load."
-  }
-}

@@ -15,10 +15,14 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
 RTL_TOP = ROOT / "rtl" / "cnb.sv"
 
-VIEW_FILES = ["cnb.gds", "cnb.lef", "cnb.v", "cnb.spef", "cnb_ss.lib", "cnb_ff.lib",
-              "cnb_func.sdc", "cnb_shift.sdc", "cnb_clocks.sdc", "cnb_paths.sdc",
-              "model_sdc/cnb_func.sdc", "model_sdc/cnb_clocks.sdc", "model_sdc/cnb_paths.sdc"]
+MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
+KINDS = ["early", "late"]
+SESSIONS = [(mode, corner) for mode in MODES for corner in CORNERS]
+VIEW_FILES = (["cnb.gds", "cnb.lef", "cnb.v", "cnb.spef"]
+              + [f"cnb_{mode}_{corner.lower()}.sdc" for mode, corner in SESSIONS]
+              + [f"cnb_{mode}_{corner.lower()}_{kind}.lib" for mode, corner in SESSIONS for kind in KINDS]
+              + [f"ports/{mode}_{corner.lower()}.tsv" for mode, corner in SESSIONS])
 MEMORY = "fakeram_256x128"
 MEMORIES = 7
 
@@ -34,21 +38,28 @@ SUPPLY_LAYER = "M9"
 TOLERANCE = 0.0005
 
 # TIMING RULES
-# The test ports are held by case analysis in func, so the models have no arc for them. The reset
-# pins are false paths for hold.
+# The test mode ports are held by case analysis in both modes, so neither flat timing nor the
+# models time them. The reset pins are false paths for hold. A model may be optimistic against
+# flat timing by OPTIMISM_PS at most and pessimistic by less than PESSIMISM_PS, and an SDC view
+# must give the sign-off session's slack at every port within ROUNDING_PS.
 CLOCKS = {"core_clk", "ring_clk"}
 CASE_HELD = {"scan_en", "scan_mode"}
 NO_HOLD = {"core_rst_n", "ring_rst_n"}
 RING_PREFIXES = ("ring_in_", "ring_out_")
-MODEL_TOLERANCE_PS = 2.0
+OPTIMISM_PS = 5.0
+PESSIMISM_PS = 20.0
+ROUNDING_PS = 0.01
 
 # The bad inputs that the check must refuse, each with the message it must give.
 DAMAGES = {
     "missing-lef": "cnb.lef is missing",
     "missing-pin": "out_tvalid is missing from cnb.lef",
     "wrong-size": "cnb.lef is .* but the GDS is",
-    "truncated-liberty": "cannot read cnb_ff.lib",
-    "empty-liberty": "cnb_ss.lib has no .* arc",
+    "truncated-liberty": "cannot read .*cnb_func_ff_late.lib",
+    "empty-liberty": "cnb_shift_ss_early.lib has no .* arc",
+    "optimistic-model": "cnb_func_ss_late.lib is optimistic",
+    "sdc-source": "cnb_shift_ff.sdc sources a file",
+    "sdc-path": "cnb_func_ss.sdc names a path",
 }
 
 
@@ -246,23 +257,32 @@ def domain(bit):
     return "core_clk"
 
 
-def check_liberty(corner, facts, ports):
-    name = f"cnb_{corner.lower()}.lib"
-    library = [fact for fact in facts if fact[0] == "library"]
-    if library != [["library", f"cnb_{corner.lower()}", "cnb"]]:
-        fail(f"{name} holds {library[0][1:] if library else 'no library'}, not library cnb_{corner.lower()} with cell cnb")
-    pins = {fact[1]: fact[2] for fact in facts if fact[0] == "port"}
-    timing = {}
-    for _, role, start, end in [fact for fact in facts if fact[0] == "timing"]:
-        timing.setdefault((role, end), set()).add(start)
-    for _, direction, _, _, bits in ports:
-        for bit in bits:
-            if pins.get(bit) != direction:
-                fail(f"{name} gives {bit} as {pins.get(bit, 'missing')}, not {direction}")
+def check_liberty(mode, corner, facts, ports):
+    expected = {bit: direction for _, direction, _, _, bits in ports for bit in bits}
+    pins = {fact[1].split("/", 1)[1]: fact[2] for fact in facts if fact[0] == "port"}
+    for bit, direction in expected.items():
+        if pins.get(bit) != direction:
+            fail(f"cnb in the parent gives {bit} as {pins.get(bit, 'missing')}, not {direction}")
+    extra = sorted(set(pins) - set(expected))
+    if extra:
+        fail(f"the models have pins that {RTL_TOP.name} has not: {' '.join(extra[:5])}")
+    counts = []
+    for kind in KINDS:
+        name = f"cnb_{mode}_{corner.lower()}_{kind}"
+        library = [fact for fact in facts if fact[0] == "library" and fact[1] == kind]
+        if library != [["library", kind, name, "cnb"]]:
+            fail(f"{name}.lib holds {library[0][2:] if library else 'no library'}, not library {name} with cell cnb")
+        for supply in ("VDD", "VSS"):
+            if ["supply", kind, supply, "1"] not in facts:
+                fail(f"{name}.lib has no supply pin {supply}")
+        timing = {}
+        for _, _, role, start, end in [fact for fact in facts if fact[0] == "timing" and fact[1] == kind]:
+            timing.setdefault((role, end), set()).add(start)
+        for bit, direction in expected.items():
             if bit in CLOCKS:
                 for role in ("min clock tree path", "max clock tree path"):
                     if (role, bit) not in timing:
-                        fail(f"{name} has no {role} arc on {bit}")
+                        fail(f"{name}.lib has no {role} arc on {bit}")
                 continue
             if bit in CASE_HELD:
                 continue
@@ -270,26 +290,21 @@ def check_liberty(corner, facts, ports):
             roles = ["Reg Clk to Q"] if direction == "output" else ["setup"] if bit in NO_HOLD else ["setup", "hold"]
             for role in roles:
                 if clock not in timing.get((role, bit), set()):
-                    fail(f"{name} has no {role} arc from {clock} to {bit}")
-    extra = sorted(set(pins) - {bit for _, _, _, _, bits in ports for bit in bits})
-    if extra:
-        fail(f"{name} has pins that {RTL_TOP.name} has not: {' '.join(extra[:5])}")
-    for supply in ("VDD", "VSS"):
-        if ["supply", supply, "1"] not in facts:
-            fail(f"{name} has no supply pin {supply}")
-    arcs = sum(len(starts) for starts in timing.values())
-    print(f"{name}: library cnb_{corner.lower()}, {len(pins)} signal pins, supply pins VDD and VSS, {arcs} timing arcs")
+                    fail(f"{name}.lib has no {role} arc from {clock} to {bit}")
+        counts.append(sum(len(starts) for starts in timing.values()))
+    print(f"cnb_{mode}_{corner.lower()}: early and late models, {len(pins)} signal pins, supply pins VDD and VSS, "
+          f"{counts[0]} and {counts[1]} timing arcs")
 
 
 # FLAT TIMING
-def check_flat(label, corner, facts, ports):
+def check_flat(mode, corner, facts, ports):
     found = {fact[1]: fact[2] for fact in facts if fact[0] == "top_port"}
     expected = {bit: direction for _, direction, _, _, bits in ports for bit in bits}
     if found != expected:
         differ = sorted(set(found.items()) ^ set(expected.items()))
         fail(f"cnb.v has other ports than {RTL_TOP.name}: {' '.join(f'{name} {kind}' for name, kind in differ[:5])}")
     if not any(fact[0] == "annotation" for fact in facts):
-        fail(f"the flat session ({label}, {corner}) read no parasitic annotation")
+        fail(f"the flat session ({mode}, {corner}) read no parasitic annotation")
     partial = [fact for fact in facts if fact[0] == "annotation" and fact[2] != "0"]
     if partial:
         fail(f"cnb.spef leaves {partial[0][2]} drivers of cnb.v partly annotated")
@@ -297,70 +312,171 @@ def check_flat(label, corner, facts, ports):
     if loose:
         fail(f"cnb.spef leaves drivers of cnb.v without parasitics that have loads or can't be found: "
              f"{' '.join(loose[:5])}")
-    clocks = [fact for fact in facts if fact[0] == "sdc"]
-    if not clocks or clocks[0][2] != "2":
-        fail(f"the {label} constraints give {clocks[0][2] if clocks else 'no'} clocks on cnb.v, not 2")
 
 
-def arc_values(facts):
+def slacks(facts, label):
     values = {}
-    for _, label, kind, port, role, clock, value in [fact for fact in facts if fact[0] == "arc"]:
-        if value == "none":
-            fail(f"no {kind} path at {port} ({label})")
-        values[(kind, port)] = (clock, float(value))
+    for fact in facts:
+        if fact[0] == "slack":
+            name = fact[1]
+            values[name] = (fact[2], None if fact[3] == "-" else float(fact[3]), None if fact[4] == "-" else float(fact[4]))
+    clocks = [fact for fact in facts if fact[0] == "sdc"]
+    if not clocks or clocks[0][1] != "2":
+        fail(f"{label} gives {clocks[0][1] if clocks else 'no'} clocks, not 2")
+    if not values:
+        fail(f"{label} gives no port slack")
     return values
 
 
-ARC_NAMES = {"setup": "{port} setup to {clock}", "hold": "{port} hold to {clock}",
-             "output": "{clock} to {port}, late", "output_min": "{clock} to {port}, early"}
+# CONSTRAINTS
+# The SDC views must stand alone: no file read, and no view names a path of this machine.
+MACHINE_PATH = re.compile(r"(^|[\s{\"'(=])/(opt|work|var|home|tmp|usr|root)/")
+
+def check_sdc_views(views):
+    for mode, corner in SESSIONS:
+        name = f"cnb_{mode}_{corner.lower()}.sdc"
+        for number, line in enumerate((views / name).read_text().splitlines(), 1):
+            code = line.split("#", 1)[0]
+            if re.search(r"(^|[\s\[;])source\s", code):
+                fail(f"{name} sources a file at line {number}")
+            if re.search(r"\bat_mean_arrival\b|\bmean_clock_arrival\b|\bclock_arrival::", code):
+                fail(f"{name} calls the sign-off helper at line {number}")
+    for name in VIEW_FILES:
+        if name.endswith(".gds") or name.startswith("ports/"):
+            continue
+        with open(views / name, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                if name.endswith(".spef") and line.startswith("*D_NET"):
+                    break
+                if MACHINE_PATH.search(line):
+                    fail(f"{name} names a path of this machine at line {number}")
 
 
-def write_arcs(path, layout, results):
+def read_record(path):
+    values = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        values[fields[0]] = (fields[1], None if fields[2] == "-" else float(fields[2]),
+                             None if fields[3] == "-" else float(fields[3]))
+    if not values:
+        fail(f"{path.name} holds no port")
+    return values
+
+
+def compare_record(mode, corner, record, flat):
+    worst = 0.0
+    for port, (direction, late, early) in record.items():
+        if port not in flat:
+            fail(f"cnb_{mode}_{corner.lower()}.sdc: port {port} is not timed")
+        for side, signoff, view in (("late", late, flat[port][1]), ("early", early, flat[port][2])):
+            if (signoff is None) != (view is None):
+                fail(f"cnb_{mode}_{corner.lower()}.sdc times {port} {side} "
+                     f"{'not at all' if view is None else f'at {view:.2f} ps'}, sign-off "
+                     f"{'not at all' if signoff is None else f'at {signoff:.2f} ps'}")
+            if signoff is not None:
+                worst = max(worst, abs(view - signoff))
+                if abs(view - signoff) > ROUNDING_PS:
+                    fail(f"cnb_{mode}_{corner.lower()}.sdc gives {port} {side} slack {view:.3f} ps, "
+                         f"sign-off {signoff:.3f} ps")
+    return worst
+
+
+# MODEL AGAINST FLAT
+# Classes of arc by the port's direction and the analysis.
+CLASSES = {("input", 1): "input setup", ("input", 2): "input hold",
+           ("output", 1): "output late", ("output", 2): "output early"}
+
+
+def compare_models(mode, corner, flat, model):
     rows = []
-    for corner in CORNERS:
-        liberty = results[("liberty", corner)]
-        flat = results[("flat", corner)]
-        bare = results[("bare", corner)]
-        for key, (clock, value) in liberty.items():
-            kind, port = key
-            rows.append((corner, ARC_NAMES[kind].format(port=port, clock=clock), value, flat[key][1],
-                         value - flat[key][1], bare[key][1], value - bare[key][1]))
-    width = max(len(row[1]) for row in rows)
-    notes = ("Times in ps at the block's pins, the worse of rise and fall. Liberty is the corner's model "
-             "in a parent that brings the clocks with no latency and loads the outputs as the block's "
-             "constraints do. Flat is OpenSTA on cnb.v with cnb.spef and cnb_func.sdc at the same corner. "
-             "Bare is the same flat run from the constraints the model was written from, which give the "
-             "ports no driver, with the parent's loads and without derates, which the model writer sets "
-             "aside. A setup or hold value is the check at the clock pin, a clock to output value the "
-             "arrival from the edge. The model has one clock to output table, the late one, which also "
-             "serves the early arc. Difference is Liberty less Flat, and Rest is Liberty less Bare.")
-    lines = [f"Generated by scripts/views_check.py (make views-check) from the views of {layout}.", ""]
-    lines += textwrap.wrap(notes, 92) + [""]
-    lines += [f"{'Corner':<7}{'Arc':<{width + 2}}{'Liberty':>9}{'Flat':>9}{'Difference':>12}{'Bare':>9}{'Rest':>8}"]
-    for corner, name, value, flat, difference, bare, rest in rows:
-        numbers = [round(number, 1) + 0.0 for number in (value, flat, difference, bare, rest)]
-        lines.append(f"{corner:<7}{name:<{width + 2}}{numbers[0]:>9.1f}{numbers[1]:>9.1f}{numbers[2]:>+12.1f}"
-                     f"{numbers[3]:>9.1f}{numbers[4]:>+8.1f}")
-    path.write_text("\n".join(lines) + "\n")
-    print(f"arcs: {len(rows)} compared, table in {path}")
-
-
-def check_models(results):
-    for corner in CORNERS:
-        liberty = results[("liberty", corner)]
-        bare = results[("bare", corner)]
-        for (kind, port), (clock, value) in liberty.items():
-            if kind == "output_min":
+    untimed = []
+    problems = []
+    for port, (direction, *flat_values) in sorted(flat.items()):
+        if port in CLOCKS:
+            continue
+        if port not in model:
+            fail(f"the parent has no port {port}")
+        for index in (1, 2):
+            klass = CLASSES[(direction, index)]
+            flat_value, model_value = flat[port][index], model[port][index]
+            if flat_value is None and model_value is None:
+                untimed.append(f"{port} {klass}")
                 continue
-            rest = value - bare[(kind, port)][1]
-            if abs(rest) > MODEL_TOLERANCE_PS:
-                fail(f"cnb_{corner.lower()}.lib gives {ARC_NAMES[kind].format(port=port, clock=clock)} "
-                     f"{value:.1f} ps, {rest:+.1f} ps off the flat timing it was written from")
-    slow, fast = results[("liberty", "SS")], results[("liberty", "FF")]
-    for (kind, port), (clock, value) in slow.items():
-        if kind == "output" and fast[(kind, port)][1] >= value:
-            fail(f"cnb_ff.lib gives {clock} to {port} {fast[(kind, port)][1]:.1f} ps, "
-                 f"no faster than cnb_ss.lib's {value:.1f} ps")
+            if model_value is None:
+                problems.append(f"the {mode} models at {corner} have no {klass} arc for {port}, which flat "
+                                f"timing gives {flat_value:.1f} ps of slack")
+                continue
+            if flat_value is None:
+                problems.append(f"the {mode} models at {corner} time {port} {klass}, which flat timing "
+                                f"leaves untimed")
+                continue
+            rows.append((mode, corner, klass, port, flat_value, model_value, model_value - flat_value))
+    for row in rows:
+        mode, corner, klass, port, flat_value, model_value, optimism = row
+        kind = "late" if klass in ("input setup", "output late") else "early"
+        if optimism > OPTIMISM_PS:
+            problems.append(f"cnb_{mode}_{corner.lower()}_{kind}.lib is optimistic on {port} {klass} by {optimism:.1f} ps "
+                 f"(model slack {model_value:.1f} ps, flat {flat_value:.1f} ps)")
+        if -optimism >= PESSIMISM_PS:
+            problems.append(f"cnb_{mode}_{corner.lower()}_{kind}.lib is pessimistic on {port} {klass} by {-optimism:.1f} ps "
+                 f"(model slack {model_value:.1f} ps, flat {flat_value:.1f} ps)")
+    return rows, untimed, problems
+
+
+def write_arcs(path, full, layout, rows, untimed, rounding):
+    notes = ("Slack in ps at every port of the block, the worse of rise and fall. Flat is OpenSTA on "
+             "cnb.v with cnb.spef and the mode's SDC view at the corner. Model is OpenSTA on a parent "
+             "that holds cnb as its early and late Liberty models (read_liberty -min and -max), with "
+             "the same view's port constraints at the parent's ports: clocks, uncertainty, derates, "
+             "drivers, loads and port delays, and no derate on the block's instance. Optimism is model "
+             "slack less flat slack, and pessimism its negative. The limits are "
+             f"{OPTIMISM_PS:.0f} ps of optimism and under {PESSIMISM_PS:.0f} ps of pessimism.")
+    header = [f"Generated by scripts/views_check.py (make views-check) from the views of {layout}.", ""]
+    header += textwrap.wrap(notes, 92) + [""]
+    lines = list(header)
+    lines.append(f"Arcs compared: {len(rows)}, in {len(SESSIONS)} sessions of mode and corner.")
+    lines.append("SDC views against the sign-off sessions, largest slack difference at any port: "
+                 + ", ".join(f"{mode} {corner} {value:.4f} ps" for (mode, corner), value in rounding.items()) + ".")
+    lines.append("")
+    width = max(len(row[3]) for row in rows) + 2
+    lines.append(f"{'Mode':<7}{'Corner':<8}{'Class':<14}{'Arcs':>5}  {'Most optimistic':<{width + 9}}{'Most pessimistic':<{width + 9}}")
+    for mode, corner in SESSIONS:
+        for klass in CLASSES.values():
+            group = [row for row in rows if row[0] == mode and row[1] == corner and row[2] == klass]
+            if not group:
+                continue
+            high = max(group, key=lambda row: (row[6], row[3]))
+            low = min(group, key=lambda row: (row[6], row[3]))
+            lines.append(f"{mode:<7}{corner:<8}{klass:<14}{len(group):>5}  {high[6]:>+7.1f}  {high[3]:<{width}}"
+                         f"{-low[6]:>+7.1f}  {low[3]:<{width}}")
+    lines.append("")
+    names = sorted({entry.split(" ", 1)[0] for entry in untimed})
+    lines.append(f"Untimed in both flat timing and the models, held by case analysis: {' '.join(names) if names else 'none'}.")
+    path.write_text("\n".join(lines) + "\n")
+
+    listing = header + [f"{'Mode':<7}{'Corner':<8}{'Class':<14}{'Port':<{width}}{'Flat':>9}{'Model':>9}{'Optimism':>10}"]
+    for mode, corner, klass, port, flat_value, model_value, optimism in rows:
+        listing.append(f"{mode:<7}{corner:<8}{klass:<14}{port:<{width}}{flat_value:>9.1f}{model_value:>9.1f}{optimism:>+10.1f}")
+    full.write_text("\n".join(listing) + "\n")
+    print(f"arcs: {len(rows)} compared, summary in {path}, every arc in {full}")
+
+
+def parent_sdc(view, path):
+    """The view's port constraints for the parent, with the block's instance underated."""
+    kept = []
+    for paragraph in view.read_text().split("\n\n"):
+        lines = paragraph.strip("\n").splitlines()
+        commands = [line for line in lines if line.strip() and not line.startswith("#")]
+        inner = [line for line in commands if re.search(r"get_pins|get_lib_cells|get_cells", line)]
+        if commands and len(inner) == len(commands):
+            continue
+        kept.append("\n".join(line for line in lines if line not in inner))
+    kept += ["# The models carry the block's derates.\n"
+             "set_timing_derate -early -cell_delay 1.0 [get_cells u_cnb]\n"
+             "set_timing_derate -late -cell_delay 1.0 [get_cells u_cnb]"]
+    path.write_text(f"# Written by scripts/views_check.py from {view.name}\n\n" + "\n\n".join(kept) + "\n")
 
 
 # CHECK
@@ -375,11 +491,20 @@ def layout_name(views):
     return f"{layout} (cnb.gds md5 {digest})"
 
 
-def check(views, work, arcs):
+def digest(paths):
+    hasher = hashlib.md5()
+    for path in paths:
+        hasher.update(str(path).encode() if not Path(path).exists() else Path(path).read_bytes())
+    return hasher.hexdigest()
+
+
+def check(views, work, arcs, cache):
     work.mkdir(parents=True, exist_ok=True)
+    cache.mkdir(parents=True, exist_ok=True)
     for old in work.glob("*.tsv"):
         old.unlink()
     check_files(views)
+    check_sdc_views(views)
     ports = rtl_ports()
     parent = work / "cnb_parent.v"
     write_parent(ports, parent)
@@ -395,45 +520,77 @@ def check(views, work, arcs):
         fail(f"cannot read cnb.lef into the parent floorplan: {error}")
     check_parent(facts, ports, size)
 
-    def session(side, corner):
-        stem = f"{side}_{corner.lower()}"
+    # Sessions whose inputs are unchanged are taken from the cache, so that a planted fault
+    # times only what it touches.
+    def session(side, mode, corner):
+        stem = f"{side}_{mode}_{corner.lower()}"
+        lower = corner.lower()
+        if side == "flat":
+            sdc = views / f"cnb_{mode}_{lower}.sdc"
+            inputs = [views / "cnb.v", views / "cnb.spef", sdc]
+        else:
+            sdc = work / f"parent_{mode}_{lower}.sdc"
+            parent_sdc(views / f"cnb_{mode}_{lower}.sdc", sdc)
+            inputs = [views / f"cnb_{mode}_{lower}_early.lib", views / f"cnb_{mode}_{lower}_late.lib", parent, sdc]
         env = {"CNB_VIEWS": str(views), "CNB_PARENT": str(parent), "CNB_SIDE": side, "CNB_CORNER": corner,
-               "CNB_FACTS": str(work / f"{stem}.tsv")}
+               "CNB_SDC": str(sdc), "CNB_FACTS": str(work / f"{stem}.tsv"),
+               "CNB_EARLY": str(views / f"cnb_{mode}_{lower}_early.lib"),
+               "CNB_LATE": str(views / f"cnb_{mode}_{lower}_late.lib")}
+        key = digest(inputs + [SCRIPTS / "views_check_timing.tcl", SCRIPTS / "views_libraries.tcl", side, corner])
+        cached = cache / f"{key}.tsv"
+        if cached.exists() and complete(read_facts(cached)):
+            shutil.copyfile(cached, work / f"{stem}.tsv")
+            return None, read_facts(cached)
         error = run(["sta", "-no_splash", "-exit", str(SCRIPTS / "views_check_timing.tcl")], env,
                     work / f"{stem}.log")
-        return error, read_facts(work / f"{stem}.tsv")
+        facts = read_facts(work / f"{stem}.tsv")
+        if not error and complete(facts):
+            shutil.copyfile(work / f"{stem}.tsv", cached)
+        return error, facts
 
     results = {}
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        models = {corner: pool.submit(session, "model", corner) for corner in CORNERS}
-        for corner, future in models.items():
-            error, facts = future.result()
-            name = f"cnb_{corner.lower()}.lib"
-            if error or not complete(facts):
-                fail(f"cannot read {name} into the parent: {error}")
-            check_liberty(corner, facts, ports)
-            results[("liberty", corner)] = arc_values(facts)
     with ThreadPoolExecutor(max_workers=4) as pool:
-        flats = {(side, corner): pool.submit(session, side, corner)
-                 for side, corner in [("flat", "SS"), ("flat", "FF"), ("bare", "SS"), ("bare", "FF"), ("shift", "SS")]}
-        for (side, corner), future in flats.items():
+        futures = {(side, mode, corner): pool.submit(session, side, mode, corner)
+                   for side in ("model", "flat") for mode, corner in SESSIONS}
+        for (side, mode, corner), future in futures.items():
             error, facts = future.result()
+            label = f"the {side} session of {mode} at {corner}"
+            lower = corner.lower()
             if error or not complete(facts):
-                fail(f"cannot time cnb.v with cnb.spef and the {side} constraints at {corner}: {error}")
-            check_flat(side, corner, facts, ports)
-            if side != "shift":
-                results[(side, corner)] = arc_values(facts)
-    print("cnb.v: the RTL's ports, read with cnb.spef, every loaded driver annotated, both modes' constraints read")
+                if side == "model":
+                    fail(f"cannot read cnb_{mode}_{lower}_early.lib and cnb_{mode}_{lower}_late.lib "
+                         f"into the parent: {error}")
+                fail(f"cannot time cnb.v with cnb.spef and cnb_{mode}_{lower}.sdc: {error}")
+            if side == "model":
+                check_liberty(mode, corner, facts, ports)
+            else:
+                check_flat(mode, corner, facts, ports)
+            results[(side, mode, corner)] = slacks(facts, label)
+    print("cnb.v: the RTL's ports, read with cnb.spef, every loaded driver annotated, both modes' views read")
 
+    rounding = {}
+    for mode, corner in SESSIONS:
+        record = read_record(views / "ports" / f"{mode}_{corner.lower()}.tsv")
+        rounding[(mode, corner)] = compare_record(mode, corner, record, results[("flat", mode, corner)])
+    print(f"sdc: every view stands alone and gives the sign-off session's slack at every port within {ROUNDING_PS} ps")
+
+    rows, untimed, problems = [], [], []
+    for mode, corner in SESSIONS:
+        found, left, wrong = compare_models(mode, corner, results[("flat", mode, corner)],
+                                            results[("model", mode, corner)])
+        rows += found
+        untimed += left
+        problems += wrong
     table = work / "views_arcs.txt"
-    write_arcs(table, layout_name(views), results)
-    check_models(results)
-    print(f"models: each arc within {MODEL_TOLERANCE_PS} ps of the flat timing it was written from, "
-          "FF faster than SS at every compared output")
+    write_arcs(table, work / "views_arcs_ports.txt", layout_name(views), rows, untimed, rounding)
+    if problems:
+        fail(f"{problems[0]}, and {len(problems) - 1} more arcs off the limits" if len(problems) > 1 else problems[0])
+    print(f"models: every arc of both modes and corners within {OPTIMISM_PS:.0f} ps of optimism and under "
+          f"{PESSIMISM_PS:.0f} ps of pessimism against flat timing")
     if arcs:
         arcs.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(table, arcs)
-        print(f"arcs: table copied to {arcs}")
+        print(f"arcs: summary copied to {arcs}")
 
 
 # DAMAGE
@@ -461,17 +618,42 @@ def damage(kind, views, work):
         rewrite("cnb.lef", lambda text: re.sub(r"SIZE (\S+) BY (\S+) ;",
                                                lambda m: f"SIZE {float(m.group(1)) + 1.08:.3f} BY {m.group(2)} ;", text))
     elif kind == "truncated-liberty":
-        rewrite("cnb_ff.lib", lambda text: text[:len(text) // 2])
+        rewrite("cnb_func_ff_late.lib", lambda text: text[:len(text) // 2])
     elif kind == "empty-liberty":
-        rewrite("cnb_ss.lib", lambda text: re.sub(r"\n      timing\(\) \{\n.*?\n      \}", "", text, flags=re.S))
+        rewrite("cnb_shift_ss_early.lib", lambda text: re.sub(r"\n      timing\(\) \{\n.*?\n      \}", "", text, flags=re.S))
+    elif kind == "optimistic-model":
+        rewrite("cnb_func_ss_late.lib", faster_output)
+    elif kind == "sdc-source":
+        rewrite("cnb_shift_ff.sdc", lambda text: text + "source cnb_budgets.sdc\n")
+    elif kind == "sdc-path":
+        rewrite("cnb_func_ss.sdc", lambda text: "# Read from /work/constraints\n" + text)
     return damaged
 
 
+# Clock to output of out_tvalid made 10 ps faster in every table entry.
+def faster_output(text):
+    start = text.find('pin("out_tvalid")')
+    if start < 0:
+        fail("the model has no pin out_tvalid to plant a fault in")
+    end = text.find("\n    pin(", start + 1)
+    block = text[start:end]
+
+    def shift(match):
+        numbers = [f"{float(value) - 10.0:.4f}" for value in re.findall(r"[-0-9.eE]+", match.group(2))]
+        return f"{match.group(1)}values(\"{', '.join(numbers)}\")"
+
+    changed, count = re.subn(r'(cell_(?:rise|fall)\([^)]*\) \{\s*(?:index_1\([^)]*\);\s*)?)values\("([^"]*)"\)', shift, block)
+    if not count:
+        fail("the model's out_tvalid has no clock to output table to plant a fault in")
+    return text[:start] + changed + text[end:]
+
+
 def refused(kind, views, work):
+    cache = work / "cache"
     work = work / f"damage-{kind}"
     damaged = damage(kind, views, work)
     try:
-        check(damaged, work, None)
+        check(damaged, work, None, cache)
     except CheckFailed as error:
         if re.search(DAMAGES[kind], str(error)):
             print(f"damage {kind} refused: {error}")
@@ -487,6 +669,8 @@ def main():
     parser.add_argument("--views", type=Path, default=ROOT / "build" / "views")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "views-check")
     parser.add_argument("--arcs", type=Path, help="write the table of compared arcs here")
+    parser.add_argument("--write-parent", type=Path, metavar="FOLDER",
+                        help="only write the parent netlist and each view's parent constraints into FOLDER")
     parser.add_argument("--damage", choices=sorted(DAMAGES) + ["all"],
                         help="check a copy of the views with this fault, or with each in turn, which must be refused")
     args = parser.parse_args()
@@ -494,13 +678,21 @@ def main():
         print("views check FAILED: FLOW_HOME is not set")
         return 1
 
+    if args.write_parent:
+        args.write_parent.mkdir(parents=True, exist_ok=True)
+        write_parent(rtl_ports(), args.write_parent / "cnb_parent.v")
+        for mode, corner in SESSIONS:
+            parent_sdc(args.views / f"cnb_{mode}_{corner.lower()}.sdc",
+                       args.write_parent / f"parent_{mode}_{corner.lower()}.sdc")
+        return 0
+
     if args.damage:
         kinds = sorted(DAMAGES) if args.damage == "all" else [args.damage]
         missed = [kind for kind in kinds if not refused(kind, args.views.resolve(), args.work.resolve())]
         return 1 if missed else 0
 
     try:
-        check(args.views.resolve(), args.work.resolve(), args.arcs)
+        check(args.views.resolve(), args.work.resolve(), args.arcs, args.work.resolve() / "cache")
     except CheckFailed as error:
         print(f"views check FAILED: {error}")
         return 1
