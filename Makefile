@@ -114,8 +114,12 @@ VIEW_SIGNOFF = $(VIEWS)/signoff
 VIEW_SESSIONS = func/SS func/FF shift/SS shift/FF
 VIEW_ENV = FLOW_HOME=$(FLOW_HOME) CNB_ODB=$(ECO_RESULTS)/6_final.odb CNB_VIEWS=$(VIEWS)
 views: eco $(VIEW_SIGNOFF)/timing/func/SS/sta.tcl
-	rm -rf $(VIEWS)/cnb* $(VIEWS)/model_sdc $(VIEWS)/ports $(VIEWS)/work $(VIEWS)/layout.txt
+	rm -rf $(VIEWS)/cnb* $(VIEWS)/model_sdc $(VIEWS)/ports $(VIEWS)/work $(VIEWS)/liberty $(VIEWS)/layout.txt
 	mkdir -p $(VIEWS)/model_sdc $(VIEWS)/ports
+	for corner in SS FF; do \
+	  $(PYTHON) scripts/views_icg_liberty.py --corner $$corner --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    --out $(VIEWS)/liberty || exit 1; \
+	done
 	$(VIEW_ENV) openroad -exit -threads 4 scripts/views.tcl
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/cnb.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/cnb.v

@@ -22,7 +22,9 @@ SESSIONS = [(mode, corner) for mode in MODES for corner in CORNERS]
 VIEW_FILES = (["cnb.gds", "cnb.lef", "cnb.v", "cnb.spef"]
               + [f"cnb_{mode}_{corner.lower()}.sdc" for mode, corner in SESSIONS]
               + [f"cnb_{mode}_{corner.lower()}_{kind}.lib" for mode, corner in SESSIONS for kind in KINDS]
-              + [f"ports/{mode}_{corner.lower()}.tsv" for mode, corner in SESSIONS])
+              + [f"ports/{mode}_{corner.lower()}.tsv" for mode, corner in SESSIONS]
+              + [f"liberty/asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib" for vt in ("RVT", "LVT", "SLVT")
+                 for corner in CORNERS])
 MEMORY = "fakeram_256x128"
 MEMORIES = 7
 
@@ -259,7 +261,7 @@ def domain(bit):
 
 def check_liberty(mode, corner, facts, ports):
     expected = {bit: direction for _, direction, _, _, bits in ports for bit in bits}
-    pins = {fact[1].split("/", 1)[1]: fact[2] for fact in facts if fact[0] == "port"}
+    pins = {fact[1].split("/", 1)[-1]: fact[2] for fact in facts if fact[0] == "port"}
     for bit, direction in expected.items():
         if pins.get(bit) != direction:
             fail(f"cnb in the parent gives {bit} as {pins.get(bit, 'missing')}, not {direction}")
@@ -342,7 +344,7 @@ def check_sdc_views(views):
             if re.search(r"\bat_mean_arrival\b|\bmean_clock_arrival\b|\bclock_arrival::", code):
                 fail(f"{name} calls the sign-off helper at line {number}")
     for name in VIEW_FILES:
-        if name.endswith(".gds") or name.startswith("ports/"):
+        if name.endswith(".gds") or name.startswith(("ports/", "liberty/")):
             continue
         with open(views / name, errors="replace") as handle:
             for number, line in enumerate(handle, 1):
@@ -368,6 +370,8 @@ def read_record(path):
 def compare_record(mode, corner, record, flat):
     worst = 0.0
     for port, (direction, late, early) in record.items():
+        if port not in flat and late is None and early is None:
+            continue
         if port not in flat:
             fail(f"cnb_{mode}_{corner.lower()}.sdc: port {port} is not timed")
         for side, signoff, view in (("late", late, flat[port][1]), ("early", early, flat[port][2])):
@@ -394,7 +398,7 @@ def compare_models(mode, corner, flat, model):
     untimed = []
     problems = []
     for port, (direction, *flat_values) in sorted(flat.items()):
-        if port in CLOCKS:
+        if port in CLOCKS or port in CASE_HELD:
             continue
         if port not in model:
             fail(f"the parent has no port {port}")
@@ -452,8 +456,10 @@ def write_arcs(path, full, layout, rows, untimed, rounding):
             lines.append(f"{mode:<7}{corner:<8}{klass:<14}{len(group):>5}  {high[6]:>+7.1f}  {high[3]:<{width}}"
                          f"{-low[6]:>+7.1f}  {low[3]:<{width}}")
     lines.append("")
-    names = sorted({entry.split(" ", 1)[0] for entry in untimed})
-    lines.append(f"Untimed in both flat timing and the models, held by case analysis: {' '.join(names) if names else 'none'}.")
+    names = sorted(set(untimed))
+    lines.append(f"Not compared: {' and '.join(sorted(CASE_HELD))}, which case analysis holds in both modes (OpenSTA "
+                 f"gives a constant port a slack of 0), and the arcs that neither flat timing nor the models "
+                 f"time: {', '.join(names) if names else 'none'}.")
     path.write_text("\n".join(lines) + "\n")
 
     listing = header + [f"{'Mode':<7}{'Corner':<8}{'Class':<14}{'Port':<{width}}{'Flat':>9}{'Model':>9}{'Optimism':>10}"]
@@ -491,10 +497,11 @@ def layout_name(views):
     return f"{layout} (cnb.gds md5 {digest})"
 
 
-def digest(paths):
+def digest(paths, labels):
     hasher = hashlib.md5()
     for path in paths:
-        hasher.update(str(path).encode() if not Path(path).exists() else Path(path).read_bytes())
+        hasher.update(Path(path).read_bytes())
+    hasher.update(" ".join(labels).encode())
     return hasher.hexdigest()
 
 
@@ -536,7 +543,7 @@ def check(views, work, arcs, cache):
                "CNB_SDC": str(sdc), "CNB_FACTS": str(work / f"{stem}.tsv"),
                "CNB_EARLY": str(views / f"cnb_{mode}_{lower}_early.lib"),
                "CNB_LATE": str(views / f"cnb_{mode}_{lower}_late.lib")}
-        key = digest(inputs + [SCRIPTS / "views_check_timing.tcl", SCRIPTS / "views_libraries.tcl", side, corner])
+        key = digest(inputs + [SCRIPTS / "views_check_timing.tcl", SCRIPTS / "views_libraries.tcl"], [side, mode, corner])
         cached = cache / f"{key}.tsv"
         if cached.exists() and complete(read_facts(cached)):
             shutil.copyfile(cached, work / f"{stem}.tsv")
