@@ -100,9 +100,12 @@ Port budgets
 ------------
 
 The block is signed off with these budgets outside it, counted from
-the mean clock arrival at the block's port registers. The top must
-balance its clock tree to that arrival, which is the sign-off run's
-``clock_latency_ns`` figure.
+the clock arrival at a register near the mean of the block's
+registers. The top must balance its clock tree to that arrival, which
+is the sign-off run's ``clock_latency_ns`` figure. The SDC views give
+each budget as a plain port delay from the clock's edge at the block's
+clock port, and name the reference register and its arrivals (see
+Views).
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +153,16 @@ Views
 
 ``make views`` builds the hand-off views into ``build/views/`` from the
 signed-off ECO layout, and ``make views-check`` reads them back as a
-parent would. None of them is committed.
+parent would. None of them is committed. The constraints and models
+come from the sign-off tool's own timing sessions of that layout, one
+for each mode and corner, so they carry the numbers that the block was
+signed off with.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
      - Built from
      - Leaves out
    * - Layout
@@ -177,30 +183,109 @@ parent would. None of them is committed.
      - ``cnb.spef``
      - The sign-off extraction of the ECO layout
      - Nothing at the block level. The extraction has one RC corner
-   * - Timing models
-     - ``cnb_ss.lib``, ``cnb_ff.lib``
-     - ``write_timing_model``, one session per corner, with that
-       corner's libraries, the sign-off extraction and an SDC without
-       the port driver and load
-     - Derates, and the early clock-to-output arcs (see below)
    * - Constraints
-     - ``cnb_func.sdc``, ``cnb_shift.sdc``
-     - The sign-off constraints of both modes, with the two files they
-       source
-     - Port delays are computed from the layout's clock arrival by the
-       sign-off tool's ``sdc.tcl``, which the top must have at hand
+     - ``cnb_func_ss.sdc``, ``cnb_func_ff.sdc``, ``cnb_shift_ss.sdc``,
+       ``cnb_shift_ff.sdc``
+     - The sign-off constraints of each mode as read in the sign-off
+       session of each corner, with their comments
+     - Nothing. Each file stands alone and sources no other
+   * - Timing models
+     - ``cnb_MODE_CORNER_early.lib`` and ``cnb_MODE_CORNER_late.lib``,
+       for both modes at SS and FF
+     - ``write_timing_model`` on ``cnb.v`` and ``cnb.spef``, with every
+       delay annotated at its derated value, then aligned at the pins
+     - Internal paths. Setup and hold arcs are single values
+   * - Sequential libraries
+     - ``liberty/asap7sc7p5t_SEQ_*_nldm_220123.lib``
+     - Run-time copies of the kit's libraries whose clock gate arc from
+       ``CLK`` to ``GCLK`` has no ``when`` condition, as sign-off reads
+       them
+     - Nothing else differs from the kit
 
-Against flat timing of the same layout (``runs/excerpts/views_arcs.txt``),
-the models' setup, hold and late clock-to-output arcs differ by what
-the model writer sets aside: the port drivers and the 5% derates
-(10% on the memories). Late clock-to-output is 20 to 48 ps faster in
-the models than flat.
+Constraints
+~~~~~~~~~~~
 
-The model writer gives each output one clock-to-output table, the late
-one, and uses it for the early arc too. Hold at the top on paths that
-leave the block is therefore optimistic, on the arcs compared by up to
-142 ps at SS and 113 ps at FF. Those paths must be timed flat, with
-``cnb.v`` and ``cnb.spef``, before the top is signed off.
+Sign-off counts each port budget from the clock arrival at one
+register near the mean of the block's registers, a reference pin that
+its helper picks on the layout. The SDC views write each such delay as
+a number from the clock's edge at the block's clock port: an input's
+budget plus the reference arrival and an output's budget less it, with
+the late arrival for ``-max`` and the early one for ``-min``. The
+header of each view names the reference register and both arrivals.
+Clocks, uncertainty, derates, case analysis, drivers, loads, the
+crossing bounds and the reset bounds are written as sign-off reads
+them, each under the comment that gives its reason.
+
+A fresh OpenSTA session that reads ``cnb.v``, ``cnb.spef``, the
+corner's libraries and one SDC view gives the sign-off session's slack
+at every port. ``make views-check`` compares the two, and in the
+release run they agreed within 0.001 ps.
+
+The kit's clock gate cells carry a condition on their ``CLK`` to
+``GCLK`` arc, and with it OpenSTA passes no clock edge through a gate
+whose ``SE`` is held at 1. In shift mode that leaves the output
+stream's registers untimed. Sign-off reads the sequential libraries
+without the condition, and so do the views' sessions. A top that times
+shift mode must do the same, or its output stream paths go untimed.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each mode and corner has two models. The late model holds the setup
+and hold arcs of every input and the late clock-to-output arc of every
+output, the early model the same checks and the early clock-to-output
+arcs. The top reads them as the minimum and maximum libraries of the
+corner, and takes its derates off the block, since the models carry
+them::
+
+    read_liberty -min cnb_func_ss_early.lib
+    read_liberty -max cnb_func_ss_late.lib
+    ...
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_cnb]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_cnb]
+
+The model writer sets the derates aside, takes clock to output from
+the latest path only, and sees each port as an ideal source. The
+models are therefore built in three sessions for each mode and corner:
+
+- Flat timing with the SDC view writes every cell and wire delay into
+  SDF, with the ports' drivers and loads in place, and records the
+  arrival at every port.
+- The SDF is scaled by the constraints' derates (5% on cells and wires,
+  10% on the memories, early on the minimum and late on the maximum
+  delays) and read back, and the writer runs twice: with early and
+  late delays for the checks and the late clock to output, and with
+  early delays in both places for the early tables. The reset pins are
+  bounded by ``set_max_delay -ignore_clock_latency``, so their setup
+  arcs are set to the data delay and the register's setup without the
+  clock latency that the writer takes off.
+- The models are placed in a parent with the view's port constraints,
+  which records the arrival at every pin of the block.
+
+A Liberty pin is a lumped capacitance, where flat timing has the
+block's RC net behind each port, and the writer adds an output's load
+at its driver only. Each arc then takes the difference between the
+flat arrival at the port and the parent's at the pin, for data and
+clock alike, so that the models agree with flat timing under the
+constraints' drivers (``BUFx2_ASAP7_75t_R``) and loads (4 fF, 8 fF on
+``out_*``). In the release run these terms reached 51.5 ps on an input check and 130.5 ps on an early clock-to-output table at SS, the latter mostly the writer's latest path, and 21.2 and 88.2 ps at FF.
+A top with other drivers or loads gets its own driver's delay into the
+pin capacitance and the writer's load slope, which the check does not
+cover. The models carry the block's clock latency in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the
+top's tree must allow for.
+
+``make views-check`` places the models in a parent whose ports carry
+the view's port constraints (clocks, uncertainty, derates, drivers,
+loads and port delays), and compares the slack of every port (setup
+and hold at inputs, late and early at outputs) with flat timing under
+the same view. No arc may be more than 5 ps optimistic, and none may
+be 20 ps or more pessimistic. In the release run the 4,264 arcs of both
+modes and corners lay within 0.004 ps of optimism and 0.16 ps of
+pessimism (``runs/excerpts/views_arcs.txt``),
+so paths across the block's ports can be signed off at the top with
+the models. ``scan_en`` and ``scan_mode`` are held by case analysis in
+both modes and have no arcs.
 
 The memories have only a typical timing view, so every figure that
 depends on their timing is an estimate. Sign-off derates them by 10%.

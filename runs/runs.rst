@@ -84,3 +84,13 @@ Runs
      - 0
      - 11,369
      - ``r08_release.rst``
+   * - 09
+     - ``187868d``, views at ``fc773c6`` (release 1.1)
+     - Clean checkout to GDS, hold ECO, whole sign-off run with ``--release`` (PASS), views and views check
+     - +24.9 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 11,369
+     - ``r09_release.rst``

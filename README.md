@@ -10,23 +10,50 @@ accumulator, a seed-table normalizer and a sequencer work on seven
 256x128 SRAMs, behind two AXI4-Stream inputs, one AXI4-Stream output
 and a register ring on `ring_clk`.
 
-![Routed layout of the release: macro row on the north edge, lanes below, keep-out in red](doc/images/cnb_routed.png)
+![Floorplan of the release layout: the seven SRAMs in a row on the north edge, the four lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan.png)
 
-**Release 1.0 is commit `1b57841`** (tag `v1.0`). The release
-run (run 08) is `make signoff SIGNOFF_ARGS=--release` in a clean
-checkout of that commit at four threads. It rebuilt the layout from
-synthesis, ran the hold ECO and the whole sign-off run in modes `func`
-and `shift`, and gave `SIGNOFF PASS`: 30 checks passed, among them the three goals
-and `record` (20 figures within 2% of `runs/signoff.csv`), with lock,
-antenna, rebuilt and levels not applicable. `make views` built every
-hand-off view from the same layout, and `make views-check` read them
-back.
+**Release 1.1 is the commit tagged `v1.1`.** It changes the hand-off
+views and their check, and nothing that builds the layout: no RTL,
+constraint, flow setting or limit differs from release 1.0 (tag
+`v1.0`, commit `1b57841`), which stays buildable.
+
+The release run (run 09) began as `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of commit `187868d` beside
+the project's parent folder, with an empty build folder and four
+threads. It rebuilt the layout from synthesis, ran the hold ECO and the
+whole sign-off run in modes `func` and `shift`, and gave `SIGNOFF
+PASS`: 31 checks passed, among them lock, the three goals and `record`
+(20 figures against `runs/signoff.csv`), with antenna, rebuilt and
+levels not applicable. Every figure equals run 08's. The same checkout
+was then brought to commit `fc773c6`, which adds the new views, and
+`make views views-check` ran on the same layout and passed. The
+commits between them change no input of the layout
+(`git diff 187868d fc773c6 -- rtl constraints flow signoff` shows only
+the floorplan picture's scripts and make target).
+
+Changes since 1.0:
+- Timing models for both modes at SS and at FF, an early and a late
+  model each, that carry the derates, give early clock to output from
+  the earliest path and agree with flat timing at every port: all
+  4,264 port arcs within 0.004 ps of optimism and 0.16 ps of pessimism (`runs/excerpts/views_arcs.txt`).
+  The top no longer needs to time the block's ports flat.
+- SDC views for each mode and corner that stand alone. They carry the
+  port delays as numbers resolved on the signed-off layout, and a fresh
+  OpenSTA session that reads only the views gives the sign-off slack at
+  every port within 0.001 ps.
+- `make views-check` compares every port arc in both modes and at both
+  corners, and refuses eight planted faults, among them an optimistic
+  model and an SDC view that sources a file.
+- The floorplan picture above (`make floorplan-image`).
+- The planned size is the measured one (85,576 synthesized and 90,328
+  placed cells). 100,000 cells is the sign-off ceiling.
 
 ## Targets and results
 
-Every figure comes from run 08 at commit `1b57841`: the
-sign-off report, the bench run `workload` inside it, and the own
-checks and reports run on the same layout. Records are in `runs/`.
+Every figure comes from run 09 (a clean checkout of `187868d`, views
+at `fc773c6`): the sign-off report, the bench run `workload` inside it,
+and the own checks and reports run on the same layout. They equal run
+08's, figure for figure. Records are in `runs/`.
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
@@ -86,8 +113,10 @@ Closed:
 - Own checks on the release layout: floorplan and scan targets, the
   scan flush of all 17 chains, the four-state reset simulation, the
   accumulator report and the turnaround monitor.
-- Hand-off views and their read-back check, and the timing and clock
-  tree records in `runs/excerpts/`.
+- Hand-off views for both modes at SS and FF: GDS, abstract, netlist,
+  SPEF, standalone SDC views and early and late timing models, with a
+  check that compares every port arc with flat timing. The timing and
+  clock tree records are in `runs/excerpts/`.
 
 Open, and written down:
 - The sign-off tool still counts five survivors, since its bench stays
@@ -100,12 +129,18 @@ Open, and written down:
   are estimates.
 - The hold margin left at FF is 10.1 ps, which the ECO stage was set to
   reach. Flat timing with a parent level may read a few ps less.
-- The Liberty models have no early clock-to-output table. The writer
-  uses the late table for both, so hold at the top on paths leaving the
-  block reads up to 142 ps optimistic, and those paths must be timed
-  flat (`doc/integration.rst`).
-- The hand-off SDCs compute port delays with the sign-off tool's
-  `sdc.tcl`, which the top must have at hand.
+- The timing models agree with flat timing under the constraints'
+  drivers and loads, since each arc is aligned at the block's pins for
+  them. A top with other drivers or loads gets the writer's load slope
+  and its own driver's delay into the pin capacitance, which no check
+  compares with flat timing.
+- A top that times shift mode must read the kit's sequential libraries
+  without the clock gate arc's condition, as the views do, or the
+  output stream's registers go untimed in OpenSTA.
+- The release run signed off a clean checkout of `187868d`, and the
+  views came from `fc773c6` in the same build folder. The commits in
+  between change no input of the layout, but no clean checkout of the
+  `v1.1` commit itself has been built through sign-off.
 - `scan_mode` is read by no logic of this block. It stays in the
   interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
 - `signoff/pending` is empty and has been removed.
@@ -139,11 +174,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages into `build/flow/`; each stage restarts from the previous stage's database |
 | `make eco` | Hold repair on the routed layout with its sign-off extraction, incremental routing, fill and GDS (flow variant `eco`) |
 | `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
-| `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, SDCs, Liberty at SS and FF), then their read-back, the arc comparison `runs/excerpts/views_arcs.txt` and five planted faults the check must refuse |
+| `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, an SDC view and an early and a late model for each mode and corner), from the sign-off tool's own timing sessions; then their read-back, the comparison of every port arc with flat timing (`runs/excerpts/views_arcs.txt`) and eight planted faults the check must refuse |
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make formal`, `clock-gate` | The three proofs with their controls; the clock gate test and its two mutants |
-| `make placed-image`, `routed-image` | Layout pictures into `build/flow/` |
+| `make placed-image`, `routed-image`, `floorplan-image` | Layout pictures into `build/flow/`; the floorplan picture takes `FLOORPLAN_ODB`, by default the ECO layout |
 | `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
 
 `build/` is not part of the repository. Logs and databases stay there.
