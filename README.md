@@ -35,8 +35,10 @@ Changes since 1.0:
 - Timing models for both modes at SS and at FF, an early and a late
   model each, that carry the derates, give early clock to output from
   the earliest path and agree with flat timing at every port: all
-  4,264 port arcs within 0.004 ps of optimism and 0.16 ps of pessimism (`runs/excerpts/views_arcs.txt`).
-  The top no longer needs to time the block's ports flat.
+  4,264 port arcs within 0.004 ps of optimism and 0.16 ps of
+  pessimism (`runs/excerpts/views_arcs.txt`). Under the constraints'
+  drivers and loads, the top can sign off the block's ports with the
+  models instead of timing them flat.
 - SDC views for each mode and corner that stand alone. They carry the
   port delays as numbers resolved on the signed-off layout, and a fresh
   OpenSTA session that reads only the views gives the sign-off slack at
