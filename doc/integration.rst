@@ -268,12 +268,14 @@ at its driver only. Each arc then takes the difference between the
 flat arrival at the port and the parent's at the pin, for data and
 clock alike, so that the models agree with flat timing under the
 constraints' drivers (``BUFx2_ASAP7_75t_R``) and loads (4 fF, 8 fF on
-``out_*``). In the release run these terms reached 51.5 ps on an input check and 130.5 ps on an early clock-to-output table at SS, the latter mostly the writer's latest path, and 21.2 and 88.2 ps at FF.
-A top with other drivers or loads gets its own driver's delay into the
-pin capacitance and the writer's load slope, which the check does not
-cover. The models carry the block's clock latency in their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the
-top's tree must allow for.
+``out_*``). In the release run these terms reached 51.5 ps on an
+input check and 130.5 ps on an early clock-to-output table at SS, and
+21.2 and 88.2 ps at FF. A top with other drivers or loads gets its own
+driver's delay into the pin capacitance and the writer's load slope,
+which the check does not cover. The models carry the block's clock
+latency in their ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, with the constraints' driver at the clock port counted in, and
+the top's tree must allow for it.
 
 ``make views-check`` places the models in a parent whose ports carry
 the view's port constraints (clocks, uncertainty, derates, drivers,
@@ -282,9 +284,9 @@ and hold at inputs, late and early at outputs) with flat timing under
 the same view. No arc may be more than 5 ps optimistic, and none may
 be 20 ps or more pessimistic. In the release run the 4,264 arcs of both
 modes and corners lay within 0.004 ps of optimism and 0.16 ps of
-pessimism (``runs/excerpts/views_arcs.txt``),
-so paths across the block's ports can be signed off at the top with
-the models. ``scan_en`` and ``scan_mode`` are held by case analysis in
+pessimism (``runs/excerpts/views_arcs.txt``; the check lists every
+arc in ``build/views-check/views_arcs_ports.txt``), so paths across the
+block's ports can be signed off at the top with the models. ``scan_en`` and ``scan_mode`` are held by case analysis in
 both modes and have no arcs.
 
 The memories have only a typical timing view, so every figure that
