@@ -272,7 +272,10 @@ constraints' drivers (``BUFx2_ASAP7_75t_R``) and loads (4 fF, 8 fF on
 input check and 130.5 ps on an early clock-to-output table at SS, and
 21.2 and 88.2 ps at FF. A top with other drivers or loads gets its own
 driver's delay into the pin capacitance and the writer's load slope,
-which the check does not cover. The models carry the block's clock
+which the check does not cover. One probe on the release layout, func
+at SS only, with ``BUFx4_ASAP7_75t_R`` drivers and twice the loads,
+found every port arc within 4.8 ps of optimism and 5.1 ps of
+pessimism. The models carry the block's clock
 latency in their ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, with the constraints' driver at the clock port counted in, and
 the top's tree must allow for it.

@@ -93,7 +93,12 @@ loads (integration notes, section Views). The alignment terms reached
 table at SS. The agreement above is therefore exact by construction at
 those drivers and loads, and the check mainly guards the writer's
 internal arcs, the early and late merge, the rise and fall edges and
-the file handling. A top with other drivers or loads is not compared.
+the file handling. A top with other drivers or loads is not compared
+by the check. One probe by hand on the release views, func at SS only,
+gave the ports ``BUFx4_ASAP7_75t_R`` drivers and twice the loads in
+both the flat session and the parent: the worst arcs were 4.8 ps
+optimistic (``scan_out[14]`` late) and 5.1 ps pessimistic
+(``scan_in[16]`` hold).
 
 Sign-off times shift mode with the kit's sequential libraries stripped
 of the clock gate arc's ``when`` condition. The views' sessions read
