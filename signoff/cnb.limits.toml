@@ -74,8 +74,8 @@ figure = "iteration_cycles_at_4_lanes"
 value = "bench_max_iteration_cycles * bench_lanes / 4"
 max = 5600
 
-# Outline fixed at RTL freeze: die 229.446 x 177.960 um (core 227.286 x 175.800 um, 54% starting utilization).
+# Outline fixed at the release 1.2 RTL freeze: die 217.026 x 169.320 um (core 214.866 x 167.160 um, 54% starting utilization).
 [[goal]]
 figure = "die_area_um2"
-min = 40832.0
-max = 40832.5
+min = 36746.6
+max = 36747.1
