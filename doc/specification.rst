@@ -400,39 +400,51 @@ load after a reset, so that value is never seen.
 Unit gates
 ~~~~~~~~~~
 
-Three gates, present since release 1.0, stop whole units while the
-block is idle. They sit in ``cnb`` on ``core_clk``. The sequencer's
-``busy`` is set when a job starts and cleared when the job's last
-operation has left the eight stages of the operation pipeline and its
-result writes have landed. Every norm of a job is followed by the
-scaling operations that use its scale, so the normalizer is empty
-before ``busy`` falls. ``output_outstanding`` is set while the credit
-count is below the FIFO depth. A credit returns one edge after
-``beat_taken`` is registered, so the output gate still passes the edge
-that clears ``beat_taken`` after the last beat leaves.
+Three unit enables, present since release 1.0, stop whole units while
+the block is idle. The sequencer's ``busy`` is set when a job starts and
+cleared when the job's last operation has left the eight stages of the
+operation pipeline and its result writes have landed. Every norm of a
+job is followed by the scaling operations that use its scale, so the
+normalizer is empty before ``busy`` falls. ``output_outstanding`` is set
+while the credit count is below the FIFO depth. A credit returns one
+edge after ``beat_taken`` is registered, so the output FIFO's clock still
+passes the edge that clears ``beat_taken`` after the last beat leaves.
+
+Each enable is formed in ``cnb`` with ``core_reset`` ORed in and goes to
+its unit as ``clock_enable``. Inside the unit, a gate named
+``u_clock_gate`` clocks the registers that load on every enabled edge,
+and every group gate of the unit takes the free-running ``core_clk``
+with ``clock_enable`` ANDed into its load term. No register therefore
+has two gates in series on its clock path. In release 1.2's first
+layout the unit gate drove the group gates, and the tree's latency at
+the registers rose from 301 ps (release 1.1) to 471 ps, because the
+tree builder delayed every other branch to match the paths through two
+gates (65 delay buffers, 18 buffer levels to the ungated registers).
 
 .. list-table::
    :header-rows: 1
 
-   * - Gate
-     - Clocks
-     - Load term
-   * - ``g_lane[i].u_clock_gate``
-     - Lane ``i``
+   * - Unit
+     - ``clock_enable``
+     - Unit gate clocks
+   * - Lane ``i`` (``g_lane[i].u_lane``)
      - ``busy``
-   * - ``u_normalizer_clock_gate``
-     - Normalizer (``u_rsqrt``)
+     - Control and base pipelines, rounding shifts, multiplier stages
+   * - Normalizer (``u_rsqrt``)
      - ``busy``
-   * - ``u_output_clock_gate``
-     - Output FIFO (``u_stream_out``)
+     - Every stage after the first
+   * - Output FIFO (``u_stream_out``)
      - ``busy``, or an issued beat not yet sent (``output_outstanding``)
+     - Head register, pointers, count, ``beat_taken``
 
 Group gates
 ~~~~~~~~~~~
 
 Each group gate sits in the unit that holds its registers and takes
-that unit's clock, so in a lane and in the output FIFO two gates are in
-series. Every load term below is ORed with the unit's ``reset``.
+``core_clk``. Every load term below is ORed with the unit's ``reset``.
+In a lane, the normalizer and the output FIFO, the load term is also
+ANDed with the unit's ``clock_enable``, so a group gate passes an edge
+only where the unit gate would.
 
 .. list-table::
    :header-rows: 1

@@ -95,4 +95,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # RUNS
-export NUM_CORES = 4
+export NUM_CORES = 8

@@ -16,6 +16,10 @@ EAST_PIN_FLOOR = KEEPOUT + 5.0
 PIN_CLEARANCE = 1.0  # pins keep this far from a macro's side and from the corners
 NORTHEAST_MIN = 30.0  # ring node and registers
 
+# The outline is fixed at RTL freeze. A later netlist is placed on it, and the report gives the
+# outline derived from that netlist beside the frozen one.
+FROZEN_CORE = (214.866, 167.160)  # release 1.2 freeze at 2156d88, core width and height in um
+
 # GRIDS
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -170,6 +174,15 @@ def main():
     core_width_target = max(core_target / core_height, row_width + NORTHEAST_MIN)
     core_x0 = MARGIN
     core_x1 = round(snap_up(core_x0 + core_width_target, core_x0, SITE_WIDTH), 3)
+    derived_core = (core_x1 - core_x0, core_height)
+
+    if FROZEN_CORE:
+        core_x1 = round(core_x0 + FROZEN_CORE[0], 3)
+        core_y1 = round(core_y0 + FROZEN_CORE[1], 3)
+        macro_y = round(core_y1 - macro_height, 3)
+        core_height = core_y1 - core_y0
+        if nm(macro_y - core_y0) % nm(ROW_HEIGHT) or nm(macro_y) % nm(M4_PITCH):
+            sys.exit("floorplan.py: the frozen core puts the macro row off the row or M4 grid")
     die = (0.0, 0.0, round(core_x1 + MARGIN, 3), round(core_y1 + MARGIN, 3))
     core = (core_x0, core_y0, core_x1, core_y1)
     keepout = (round(die[2] - KEEPOUT, 3), die[1], die[2], round(die[1] + KEEPOUT, 3))
@@ -241,7 +254,9 @@ def main():
         report.write(f"cell area with scan      {cell_area:.1f} um2\n")
         report.write(f"macros                   {len(macros)} x {macro_width} x {macro_height} = {macro_area:.1f} um2\n")
         report.write(f"die                      {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um\n")
-        report.write(f"core                     {core_x1 - core_x0:.3f} x {core_height:.3f} um = {core_area:.1f} um2\n")
+        report.write(f"core                     {core_x1 - core_x0:.3f} x {core_height:.3f} um = {core_area:.1f} um2"
+                     f"{' (frozen)' if FROZEN_CORE else ''}\n")
+        report.write(f"core from this netlist   {derived_core[0]:.3f} x {derived_core[1]:.3f} um\n")
         report.write(f"keep-out in core         {keepout_in_core:.1f} um2\n")
         report.write(f"utilization              {100 * utilization:.2f} %\n")
         report.write(f"aspect (core)            {(core_x1 - core_x0) / core_height:.3f}\n")

@@ -75,8 +75,6 @@ module cnb #(
   logic         output_outstanding;
   logic         lane_clock_enable;
   logic         output_clock_enable;
-  logic         normalizer_clk;
-  logic         output_clk;
 
   logic [2:0]   cfg_dims;
   logic [3:0]   cfg_iterations;
@@ -366,17 +364,9 @@ module cnb #(
 
   // LANES
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic lane_clk;
-
-    cnb_clock_gate u_clock_gate (
-      .clk         (core_clk),
-      .enable      (lane_clock_enable),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
     cnb_lane u_lane (
-      .clk             (lane_clk),
+      .clk             (core_clk),
+      .clock_enable    (lane_clock_enable),
       .reset           (core_reset),
       .test_enable     (scan_en),
       .valid           (lane_valid),
@@ -442,23 +432,17 @@ module cnb #(
   );
 
   // NORMALIZER
-  cnb_clock_gate u_normalizer_clock_gate (
-    .clk         (core_clk),
-    .enable      (lane_clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (normalizer_clk)
-  );
-
   cnb_rsqrt u_rsqrt (
-    .clk         (normalizer_clk),
-    .reset       (core_reset),
-    .test_enable (scan_en),
-    .in_valid    (norm_valid),
-    .norm        (acc_re),
-    .out_valid   (scale_valid),
-    .mantissa    (scale_mantissa),
-    .shift       (scale_shift),
-    .zero        (scale_zero)
+    .clk          (core_clk),
+    .clock_enable (lane_clock_enable),
+    .reset        (core_reset),
+    .test_enable  (scan_en),
+    .in_valid     (norm_valid),
+    .norm         (acc_re),
+    .out_valid    (scale_valid),
+    .mantissa     (scale_mantissa),
+    .shift        (scale_shift),
+    .zero         (scale_zero)
   );
 
   // RESULT BEAT
@@ -481,25 +465,19 @@ module cnb #(
   );
 
   // STREAM OUTPUT
-  cnb_clock_gate u_output_clock_gate (
-    .clk         (core_clk),
-    .enable      (output_clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
   cnb_stream_out #(.DEPTH(OUTPUT_DEPTH)) u_stream_out (
-    .clk         (output_clk),
-    .reset       (core_reset),
-    .test_enable (scan_en),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat),
-    .beat_last   (beat_last),
-    .beat_taken  (beat_taken),
-    .out_tdata   (out_tdata),
-    .out_tvalid  (out_tvalid),
-    .out_tlast   (out_tlast),
-    .out_tready  (out_tready)
+    .clk          (core_clk),
+    .clock_enable (output_clock_enable),
+    .reset        (core_reset),
+    .test_enable  (scan_en),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat),
+    .beat_last    (beat_last),
+    .beat_taken   (beat_taken),
+    .out_tdata    (out_tdata),
+    .out_tvalid   (out_tvalid),
+    .out_tlast    (out_tlast),
+    .out_tready   (out_tready)
   );
 
   // Scan chains are stitched in the flow.

@@ -1,6 +1,7 @@
 // One multiply lane with operand select, complex product, update sum and rounding.
 module cnb_lane (
-  input  logic               clk,             // gated lane clock
+  input  logic               clk,             // core clock, free running
+  input  logic               clock_enable,    // lane enable, reset included
   input  logic               reset,
   input  logic               test_enable,     // scan_en
 
@@ -80,6 +81,7 @@ module cnb_lane (
   logic [15:0]        rounded_re;
   logic [15:0]        rounded_im;
 
+  logic               lane_clk;
   logic               scale_clock_enable;
   logic               hold_clock_enable;
   logic               operand_clock_enable;
@@ -91,13 +93,23 @@ module cnb_lane (
   logic               sum_clk;
   logic               result_clk;
 
+  // LANE CLOCK
+  // Every group gate below takes the free clock and the lane enable in its own enable, so that
+  // no register has two gates in series on its clock path.
+  cnb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
   // BROADCAST REGISTERS
   for (genvar k = 0; k < 4; k++) begin : g_coef
     logic        coef_clock_enable;
     logic        coef_clk;
     logic [31:0] coefficient;
 
-    assign coef_clock_enable = (coef_load && coef_load_index == k) || reset;
+    assign coef_clock_enable = (clock_enable && coef_load && coef_load_index == k) || reset;
 
     cnb_clock_gate u_clock_gate (
       .clk         (clk),
@@ -113,7 +125,7 @@ module cnb_lane (
     assign coefficients[k] = coefficient;
   end
 
-  assign scale_clock_enable = scale_load || reset;
+  assign scale_clock_enable = (clock_enable && scale_load) || reset;
 
   cnb_clock_gate u_scale_clock_gate (
     .clk         (clk),
@@ -155,7 +167,7 @@ module cnb_lane (
   end
 
   // OPERAND REGISTERS, EDGE 2
-  assign hold_clock_enable = (valid && hold_load) || reset;
+  assign hold_clock_enable = (clock_enable && valid && hold_load) || reset;
 
   cnb_clock_gate u_hold_clock_gate (
     .clk         (clk),
@@ -168,7 +180,7 @@ module cnb_lane (
     hold <= basis_element;
   end
 
-  assign operand_clock_enable = valid || reset;
+  assign operand_clock_enable = (clock_enable && valid) || reset;
 
   cnb_clock_gate u_operand_clock_gate (
     .clk         (clk),
@@ -186,7 +198,7 @@ module cnb_lane (
   end
 
   // CONTROL PIPELINE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       valid_stage <= 4'd0;
       first_stage <= 3'd0;
@@ -200,7 +212,7 @@ module cnb_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     base_stage3 <= base_stage2;
     base_stage4 <= base_stage3;
     round_stage3 <= round_stage2;
@@ -210,7 +222,7 @@ module cnb_lane (
 
   // COMPLEX PRODUCT, EDGES 3 AND 4
   cnb_cmul u_cmul (
-    .clk    (clk),
+    .clk    (lane_clk),
     .enable (1'b1),
     .x_re   (x[15:0]),
     .x_im   (x[31:16]),
@@ -245,7 +257,7 @@ module cnb_lane (
     .sum      (sum_next_im)
   );
 
-  assign sum_clock_enable = valid_stage[2] || reset;
+  assign sum_clock_enable = (clock_enable && valid_stage[2]) || reset;
 
   cnb_clock_gate u_sum_clock_gate (
     .clk         (clk),
@@ -274,7 +286,7 @@ module cnb_lane (
     .saturated ()
   );
 
-  assign result_clock_enable = (valid_stage[3] && last_stage[3]) || reset;
+  assign result_clock_enable = (clock_enable && valid_stage[3] && last_stage[3]) || reset;
 
   cnb_clock_gate u_result_clock_gate (
     .clk         (clk),

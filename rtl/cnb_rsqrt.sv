@@ -1,6 +1,7 @@
 // Reciprocal square root normalizer with a seed table and one Newton step.
 module cnb_rsqrt (
-  input  logic        clk,
+  input  logic        clk,            // core clock, free running
+  input  logic        clock_enable,   // unit enable, reset included
   input  logic        reset,
   input  logic        test_enable,
   input  logic        in_valid,
@@ -87,11 +88,20 @@ module cnb_rsqrt (
 
   logic [33:0] product_y1;
   logic [15:0] y1;
+  logic        unit_clk;
   logic        input_clock_enable;
   logic        input_clk;
 
+  // UNIT CLOCK
+  cnb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // VALID PIPELINE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       valid_pipe <= '0;
     end else begin
@@ -117,7 +127,7 @@ module cnb_rsqrt (
   end
 
   // Only this stage is loaded on in_valid. The later stages follow it every cycle and stay quiet while it holds.
-  assign input_clock_enable = in_valid || reset;
+  assign input_clock_enable = (clock_enable && in_valid) || reset;
 
   cnb_clock_gate u_input_clock_gate (
     .clk         (clk),
@@ -156,7 +166,7 @@ module cnb_rsqrt (
     assign square_table[i] = entry_square[31:16];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     y0_2 <= seed;
     x_2 <= position_1[0];
     h_2 <= position_1[5:1];
@@ -188,12 +198,12 @@ module cnb_rsqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_sum <= tree[LEVELS][0];
     product_carry <= tree[LEVELS][1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     y0_3 <= y0_2;
     x_3 <= x_2;
     h_3 <= h_2;
@@ -233,7 +243,7 @@ module cnb_rsqrt (
   // B lies in [2^14, 2^18) for every nonzero input (Tm >= 2^15, A >= 16512), so 3 - B lies in (-2^16, 180224]. Modulo 2^18 the negative values are exactly those with both top bits set.
   assign c = (difference[17] && difference[16]) ? '0 : difference;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     h_4 <= h_3;
     zero_4 <= zero_3;
   end
@@ -242,19 +252,19 @@ module cnb_rsqrt (
   // The operand registers take A and Tm at the end of stage 2 and Y0 and C at the end of stage 4, which is the cycle after Tm * A is in the product registers.
   assign second_product = valid_pipe[2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     row_factor <= second_product ? y0_3 : square_table[index];
     wide_factor <= second_product ? c : {2'b0, normalized[39:24]};
   end
 
   // A norm two cycles behind another would need the operand registers in the cycle the earlier one loads C.
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (!reset) begin
       assert (!(in_valid && valid_pipe[1])) else $error("normalizer input two cycles after the previous one");
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     h_5 <= h_4;
     zero_5 <= zero_4;
   end
@@ -271,7 +281,7 @@ module cnb_rsqrt (
 
   assign y1 = product_y1[33:18];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     mantissa <= y1[15] ? 16'd32767 : y1;
     shift <= h_5;
     zero <= zero_5;

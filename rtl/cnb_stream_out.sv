@@ -2,7 +2,8 @@
 module cnb_stream_out #(
   parameter int DEPTH = 4
 ) (
-  input  logic         clk,
+  input  logic         clk,             // core clock, free running
+  input  logic         clock_enable,    // unit enable, reset included
   input  logic         reset,
   input  logic         test_enable,
   input  logic         beat_valid,
@@ -35,12 +36,21 @@ module cnb_stream_out #(
   logic                     head_from_input;
   logic                     store_push;
   logic                     fifo_full;
+  logic                     unit_clk;
 
   function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
     if (pointer == POINTER_WIDTH'(STORE - 1))
       return '0;
     return pointer + 1'b1;
   endfunction
+
+  // UNIT CLOCK
+  cnb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
 
   // PORTS
   assign out_tvalid = head_valid_q & ~reset;
@@ -56,7 +66,7 @@ module cnb_stream_out #(
   assign fifo_full = head_valid_q & (store_count_q == COUNT_WIDTH'(STORE));
 
   // head entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       head_valid_q <= 1'b0;
       head_data_q <= '0;
@@ -83,7 +93,7 @@ module cnb_stream_out #(
     logic [127:0] data_q;
     logic         last_q;
 
-    assign entry_clock_enable[k] = (beat_valid && write_pointer_q == POINTER_WIDTH'(k)) || reset;
+    assign entry_clock_enable[k] = (clock_enable && beat_valid && write_pointer_q == POINTER_WIDTH'(k)) || reset;
 
     cnb_clock_gate u_clock_gate (
       .clk         (clk),
@@ -102,7 +112,7 @@ module cnb_stream_out #(
   end
 
   // pointers and count
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
@@ -120,7 +130,7 @@ module cnb_stream_out #(
   end
 
   // credit return
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       beat_taken <= 1'b0;
     else
@@ -128,7 +138,7 @@ module cnb_stream_out #(
   end
 
   // The sequencer's credits must keep every push out of a full FIFO.
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (!reset)
       assert (!(beat_valid && fifo_full)) else $error("cnb_stream_out: beat pushed into a full FIFO");
   end
