@@ -628,11 +628,225 @@ The lanes stay the largest unit, and each lane's complex multiplier
   function. With hold multiplexers gone, a lane holds no cell that a
   narrower datapath or another stage boundary could remove without
   changing results or the clock.
-- Three lanes would remove about 13,000 cells but add a beat former on
-  the read and write paths, because a beat of four elements is one
-  memory word only at four lanes. We keep four lanes, which meet both
-  cycle targets without a beat former (projection 143 cycles against
-  160, one iteration 5,152 against 5,600).
+- Three lanes do not reach the estimate either ("Three lanes" below).
+
+Three lanes
+~~~~~~~~~~~
+
+The requirements accept 3 to 6 lanes (``LANES``) and set the cycle
+targets at four. We costed three lanes against the present RTL, which
+accepts only ``LANES`` = 4 and stops elaboration otherwise. The memories
+keep their words of four elements, so a vector of 64 elements becomes
+22 groups of three instead of 16 beats, and the last group holds
+element 63 alone. Group ``g`` starts at element ``3g``, at word offsets
+0, 3, 2 and 1 in turn, so two groups in four take their elements from
+two words. A beat former regroups the elements on each path between a
+store and the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Beat former
+   * - Covariance and weight reads
+     - Behind the read capture and bank select (edge 1). It holds
+       elements 2 and 3 of the previous word (64 bits), selects one of
+       four element positions for each lane, fills zeros past element
+       63, and registers the group at edge 2.
+   * - Basis read
+     - As for the covariance, but with held elements for each of four
+       vectors (4 x 64 bits). The update and coefficient loops interleave
+       up to four vectors on the one port (``q_0`` to ``q_3`` in a
+       projection update, ``v_j`` and up to three ``q_i`` in
+       Gram-Schmidt).
+   * - Basis write-back and output
+     - Between the lanes' results (edge 6) and the result beat register
+       (edge 7). Each slot of the beat takes one of the three lanes, and
+       elements past the end of a word wait in a 64-bit spill register
+       for the next word. A word is complete on 16 of the 22 groups. It
+       is written to the basis port (scale and update) and sent as one
+       128-bit output beat, so the output FIFO and port do not change.
+       The sequencer takes write slots and output credits for each
+       completed word instead of each operation.
+   * - R Q results
+     - None. The elements of ``V`` are collected one at a time into the
+       result beat, as at four lanes.
+
+The operand registers are on paths that set the clock period (see
+"Group gates"), so the former's select cannot join the bank and source
+multiplexers in front of them and needs a register stage of its own.
+Every result of a read then lands one edge later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Four lanes
+     - Three lanes
+   * - 0
+     - Memory samples the address of the last beat
+     - Memory samples the address of the last group's word
+   * - 1
+     - Read data captured
+     - Read data captured
+   * - 2
+     - Operand registers
+     - Beat former register
+   * - 3
+     - Carry-save rows
+     - Operand registers
+   * - 4
+     - Complex product
+     - Carry-save rows
+   * - 5
+     - Lane sum
+     - Complex product
+   * - 6
+     - Accumulator
+     - Lane sum of three products
+   * - 7
+     - Rounded coefficient
+     - Accumulator
+   * - 8
+     - Coefficient registered at the lanes
+     - Rounded coefficient
+   * - 9
+     -
+     - Coefficient registered at the lanes
+
+The coefficient turnaround becomes 9 cycles. That meets the bound of
+9 but spends the spare stage, which is then no longer available to
+placed timing. The last group of a vector needs no new word, because
+word 15 was read for elements 60 to 62. The sequencer must read word 15
+again for that group, in a cycle where the port would otherwise be
+idle. Counted from the first read of word 15, the turnaround would be
+10. The normalizer's scale arrives after 14 cycles, which is exactly its
+own bound.
+
+The cycle counts follow the schedules. Lane operations scale with the
+groups (22 instead of 16 a vector). Port writes stay at 16 a vector,
+because a result word and a restart pattern are still four elements.
+The other cycles (port writes, job start, waits, drains and the
+interrupt) stay, except that each wait for a read's result takes one
+more cycle. At four lanes and four dimensions an iteration has 4,096
+R Q operations and 560 Gram-Schmidt operations (seven norms and seven
+scales of 16, 192 coefficient and 144 update operations). The sign-off goals multiply the
+bench figure by ``LANES`` / 4 and hold it to 160 and 5,600, so at three
+lanes the bench may read at most 213 and 7,466 cycles (159.75 and
+5,599.5 after scaling).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four lanes, locked bench (11 runs)
+     - Three lanes, derived
+     - Three-lane limit
+   * - Projection, one beam, four valid vectors
+     - 143 = 128 operations (4 x 16 + 16 x 4) + 15 other cycles
+     - 176 operations (4 x 22 + 22 x 4) + 15 + 2 = 193
+     - 213
+   * - One iteration, four dimensions
+     - 5,152 = 4,656 operations + 496 other cycles
+     - 4,656 x 22 / 16 = 6,402 operations + 496 + 21 = 6,919
+     - 7,466
+   * - Coefficient turnaround
+     - 8
+     - 9
+     - 9
+
+The two extra projection cycles are the wait for ``c_3`` and the
+pipeline to the output port. The extra 21 iteration cycles are the
+seven normalizer waits, the three coefficient waits and the 11 drains
+of the pipeline and its writes (before each norm and coefficient phase
+and at the end of the iteration). At four valid vectors a word
+completes at most once every 4 cycles and a credit returns after
+``V + 12`` = 16 cycles, so the FIFO's 4 entries still suffice.
+
+The cell count starts from the flow's synthesis of commit ``8bebd47``
+(67,840 cells, after the release 1.2 freeze, with one gate level on
+every clock path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Source
+   * - Four lanes, synthesized
+     - 67,840
+     - Synthesis of ``8bebd47``
+   * - One lane less
+     - -12,608
+     - Mean of the four lanes (12,731, 12,941, 11,893 and 12,867)
+   * - Lane sum
+     - -220
+     - A 3:2 row replaces the two full-adder rows of each 4:2
+       compressor (221 cells each)
+   * - Three lanes before the beat former
+     - 55,012
+     -
+   * - Beat former
+     - +5,464
+     - Estimate below
+   * - Three lanes, synthesized
+     - 60,476
+     -
+   * - Three lanes, placed
+     - about 69,000
+     - Ratio of run 13, 78,799 placed to 69,070 synthesized (1.14)
+
+The former is estimated from rates in the same synthesis. A register
+bit costs 2 cells (the basis read capture is 129 flip-flops and 131
+inverters). A 4:1 select costs 7.5 cells a bit (the covariance bank
+select maps its 128 bits to 964 NOR2 and OAI21 cells). A zero fill costs
+1 cell a bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bits
+     - Cells
+   * - Held elements (covariance 64, weight 64, basis 4 x 64)
+     - 384 register
+     - 768
+   * - Former registers at edge 2, three paths of three lanes
+     - 288 register
+     - 576
+   * - Element select for each lane, three paths
+     - 288 at 4:1
+     - 2,160
+   * - Basis held-vector select
+     - 64 at 4:1
+     - 480
+   * - Zero fill of lanes 1 and 2, three paths
+     - 192
+     - 192
+   * - Write spill register
+     - 64 register
+     - 128
+   * - Result slot select, one of three lanes or the spill
+     - 128 at 4:1
+     - 960
+   * - Group and word counts in the sequencer (allowance)
+     -
+     - 200
+   * - Total
+     -
+     - 5,464
+
+Three lanes would meet both cycle targets with about the margins of four
+lanes (193 x 3 / 4 = 144.75 against 160, 6,919 x 3 / 4 = 5,189 against
+5,600), and the turnaround only at its bound. They would save about
+7,400 synthesized cells (11%) and still place about 69,000. Even without
+the former, three lanes place about 62,800 (55,012 x 1.14). Placing
+50,000 cells needs about 43,800 synthesized, which neither lane count
+approaches. We therefore keep four lanes. Three lanes would not reach the
+estimate, and the saving would cost the turnaround's spare stage, a new
+unit on the paths that set the clock, and a three-lane form of every
+sequencer loop. None of these figures is measured, since no three-lane
+RTL exists.
 
 Floorplan
 ---------

@@ -79,10 +79,18 @@ The requirements estimate about 50,000 placed cells. Release 1.2 is
 still larger at four lanes. Each lane is about 12,900 cells, most of it
 the complex multiplier, whose carry-save stage registers placed timing
 needs and whose delay mapping sets the clock. The rest of the block is
-near its first estimate (specification, "Size"). Three lanes would need
-a beat former and still not reach 50,000. The planned size is corrected
-to the measured figures, and the design was neither padded nor cut. The
-sign-off limits' 100,000 cells is the ceiling on the cell count.
+near its first estimate (specification, "Size"). Three lanes need a
+beat former between the memories' four-element words and the lanes,
+which takes the spare turnaround stage (9 cycles against at most 9).
+Derived from the schedules, they give 193 cycles a beam and 6,919 an
+iteration against the three-lane limits of 213 and 7,466. From the
+synthesis of `8bebd47` they come to about 60,500 cells synthesized and
+69,000 placed, against 67,840 synthesized at four lanes, so they would
+still not reach 50,000 and the design stays at four lanes
+(specification, "Three lanes" under "Size"). The planned size is
+corrected to the measured figures, and the design was neither padded
+nor cut. The sign-off limits' 100,000 cells is the ceiling on the cell
+count.
 
 ## What is closed and what is open
 
