@@ -185,8 +185,9 @@ Release 1.2 review
 Release 1.2 changes the clock gating, the output FIFO, the normalizer
 schedule and the size plan. The plan of these changes was reviewed
 before the RTL (P rows), and the changed specification was reviewed
-again by reading it against the requirements only (S rows). Further
-faults were found by the new own tests (T rows).
+again by reading it against the requirements only (S7 to S14, numbered
+on from the second review). Further faults were found by the new own
+tests (T rows).
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +267,7 @@ faults were found by the new own tests (T rows).
      - ``make clock-gate``: 58 gates, six planted stuck-open group gates,
        one stuck-closed entry gate and one unlisted gate, each caught on
        its own gate
-   * - S1
+   * - S7
      - The memories are clocked from the net that drives the register
        leaf nearest to their pins. That register is now the gated read
        capture, so a memory hung there would see no edge for its first
@@ -278,7 +279,7 @@ faults were found by the new own tests (T rows).
      - Flow log of the clock tree step (``FLW-0943``: every memory hung on
        a ``core_clk_regs`` leaf); sign-off timing and bench on the final
        netlist
-   * - S2
+   * - S8
      - ``busy`` and ``output_outstanding`` were undefined. If the output
        gate closed when the last beat left, ``beat_taken`` would stay set
        and the credits would run past the depth
@@ -289,27 +290,27 @@ faults were found by the new own tests (T rows).
      - Credit assertion in every bench run; ``make clock-gate``
        (back-pressure at the end of a projection, then a second
        projection)
-   * - S3
+   * - S9
      - The floorplan table still came from the 1.1 synthesis, which on the
        smaller 1.2 netlist gives about 50% instead of 54%
      - Serious
      - The outline is derived again from the 1.2 synthesis at the RTL
        freeze, by the same scripts
      - ``check_floorplan.py`` in CI and in run 13
-   * - S4
+   * - S10
      - The size estimate took 2,395 cells off the lanes for 1,540
        multiplexers, and its rows did not add up to its total
      - Minor
      - The estimate is replaced by the measured synthesis at the freeze
      - Size table (``scripts/size_by_unit.py``)
-   * - S5
+   * - S11
      - The projection figure (143) and the Schedules text (about 133 a
        beam, 141 for the first) disagreed, and the figure had no stated
        start and end
      - Minor
      - The figure is defined at the output port
      - Run ``workload``
-   * - S6
+   * - S12
      - The interface said a job stops issuing once the FIFO has no free
        entry, while credits count beats still in the pipeline, so output
        comes in bursts with an empty mask even without back-pressure
@@ -318,7 +319,7 @@ faults were found by the new own tests (T rows).
        sent and the burst pattern
      - Run ``framing`` and ``workload`` (back-pressure), unit bench
        ``tb_stream_out``
-   * - S7
+   * - S13
      - Lane and FIFO registers sit two gates deep, others one or none,
        with no rule for the clock tree across gate levels, and a gate's
        enable is timed to a clock pin ahead of its registers
@@ -328,7 +329,7 @@ faults were found by the new own tests (T rows).
        setup and hold of every gate enable at SS and FF
      - Sign-off timing of run 13. The skew across gate levels and the
        hold buffers it costs are recorded there
-   * - S8
+   * - S14
      - The normalizer's spacing assertion was not stated exactly
      - Minor
      - The specification states the property: no norm exactly two cycles
