@@ -146,8 +146,11 @@ views: eco $(VIEW_SIGNOFF)/timing/func/SS/sta.tcl
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	grep -h "^Error\|views_liberty_finish" $(VIEWS)/models_*.log; exit $$status
 
-$(VIEW_SIGNOFF)/timing/func/SS/sta.tcl: $(ECO_RESULTS)/6_final.gds
+VIEW_TIMING_KEY := $(call stage_key,$(ECO_KEY),$(SIGNOFF_FILES))
+
+$(VIEW_SIGNOFF)/timing/func/SS/sta.tcl: $(call redo,VIEW_TIMING) | $(ECO_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) --only timing --out $(VIEW_SIGNOFF)
+	$(call record,VIEW_TIMING)
 
 # Reads back what make views left in build/views as a parent would, compares every port arc of the
 # models and the slack that each SDC view gives with flat timing, then plants one fault at a time

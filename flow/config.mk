@@ -50,8 +50,7 @@ export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 1
 export ADDER_MAP_FILE          =
 # Units with setup slack to spare are mapped for area by synth.tcl, which wraps the flow's
-# script. ORFS does not track that file, so after a change the synthesis results must be
-# removed by hand.
+# script.
 export SYNTH_SCRIPT            = $(CNB_FLOW)/synth.tcl
 
 # FLOORPLAN

@@ -24,38 +24,68 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
-# SYNTHESIS
-# ORFS decides whether the RTL or the libraries call for a new netlist. The database is
-# rebuilt from the netlist alone when only the constraints change.
-$(FLOW_RESULTS)/1_2_yosys.v: FORCE
-	$(ORFS) $@
+# STAGE KEYS
+# Each stage records its key when it ends without error, and is redone when the key differs or
+# its result is missing. File dates are never compared, because a restored build folder carries
+# new ones. The key is the sha256 of the committed files that the stage reads and of the key of
+# the stage before it, so a change redoes every later stage. Every byte counts, comments
+# included. ORFS, the kit and the tools are not in the keys, so the build folder is emptied
+# when they change.
+FLOW_KEYS := $(FLOW_WORK)/keys
+stage_key = $(firstword $(shell { echo $(1); sha256sum $(2); } | sha256sum))
+redo = $(if $(filter $($(1)_KEY),$(file < $(FLOW_KEYS)/$(1))),,FORCE)
+record = mkdir -p $(FLOW_KEYS) && echo $($(1)_KEY) > $(FLOW_KEYS)/$(1)
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(wildcard constraints/*.sdc) $(FLOW_DIR)/cnb.sdc
+# SYNTHESIS
+# ABC maps to the core period of cnb_flow.sdc. ORFS copies the period to clock_period.txt and
+# writes that file again only when the one-line wrapper cnb.sdc is newer, so it is removed
+# before each synthesis. The database is rebuilt from the netlist alone when only the
+# constraints change.
+NETLIST_KEY := $(call stage_key,,$(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(sort $(wildcard rtl/*.sv)) \
+  $(FLOW_DIR)/synth.tcl constraints/cnb_flow.sdc)
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(call redo,NETLIST)
+	rm -f $(FLOW_RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys
+	$(call record,NETLIST)
+
+SYNTH_KEY := $(call stage_key,$(NETLIST_KEY),$(sort $(wildcard constraints/*.sdc)) $(FLOW_DIR)/cnb.sdc)
+
+$(FLOW_RESULTS)/1_synth.odb: $(call redo,SYNTH) | $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) do-1_synth
+	$(call record,SYNTH)
 
 FORCE:
 
 # FLOORPLAN
-$(FLOW_OBJECTS)/floorplan.tcl: $(FLOW_RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.py
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,outline.tcl scan_swap.tcl macros.tcl keepout.tcl pdn.tcl)
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOW_DIR)/floorplan.py $(FLOORPLAN_HOOKS) $(FLOW_DIR)/parasitics.tcl)
+
+$(FLOW_OBJECTS)/floorplan.tcl: $(call redo,FLOORPLAN) | $(FLOW_RESULTS)/1_synth.odb
 	python3 $(FLOW_DIR)/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  --tcl $@ --report $(FLOW_REPORTS)/floorplan.txt
 
-FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,outline.tcl scan_swap.tcl macros.tcl keepout.tcl pdn.tcl)
-
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_OBJECTS)/floorplan.tcl $(FLOORPLAN_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(call redo,FLOORPLAN) | $(FLOW_OBJECTS)/floorplan.tcl
 	$(ORFS) do-floorplan
+	$(call record,FLOORPLAN)
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/connect.tcl $(FLOW_DIR)/scan_stitch.tcl
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+PLACE_GLOBAL_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(addprefix $(FLOW_DIR)/,pins.tcl connect.tcl scan_stitch.tcl))
 
-$(PLACED_ODB): $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(call redo,PLACE_GLOBAL) | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call record,PLACE_GLOBAL)
+
+PLACE_KEY := $(PLACE_GLOBAL_KEY)
+
+$(PLACED_ODB): $(call redo,PLACE) | $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	$(ORFS_LATE) do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $@
+	$(call record,PLACE)
 
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, a misplaced macro or
 # the keep-out, and an unconnected supply.
@@ -64,15 +94,24 @@ check-place: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/checks.tcl
 	  CNB_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
-$(FLOW_RESULTS)/4_cts.odb: $(PLACED_ODB) $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
+CTS_KEY := $(call stage_key,$(PLACE_KEY),$(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(call redo,CTS) | $(PLACED_ODB)
 	$(ORFS_LATE) do-cts
+	$(call record,CTS)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+ROUTE_KEY := $(CTS_KEY)
+
+$(FLOW_RESULTS)/5_route.odb: $(call redo,ROUTE) | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_LATE) do-route
+	$(call record,ROUTE)
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+FINISH_KEY := $(ROUTE_KEY)
+
+$(FLOW_RESULTS)/6_final.gds: $(call redo,FINISH) | $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_LATE) do-finish
 	$(ORFS_LATE) do-gds
+	$(call record,FINISH)
 
 # ECO
 # Hold repair on the routed layout, timed with the sign-off extraction of that layout, then
@@ -84,10 +123,16 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/cnb/eco
 ECO_SPEF    := build/signoff/route/parasitics
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_SPEF)/SS.spef: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -D layout=base --only parasitics --out build/signoff/route
+SIGNOFF_FILES = $(CONFIG) signoff/cnb.limits.toml design.json
+PARASITICS_KEY := $(call stage_key,$(FINISH_KEY),$(SIGNOFF_FILES))
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_SPEF)/SS.spef $(FLOW_DIR)/eco.tcl
+$(ECO_SPEF)/SS.spef: $(call redo,PARASITICS) | $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -D layout=base --only parasitics --out build/signoff/route
+	$(call record,PARASITICS)
+
+ECO_KEY := $(call stage_key,$(PARASITICS_KEY),$(FLOW_DIR)/eco.tcl)
+
+$(ECO_RESULTS)/6_final.gds: $(call redo,ECO) | $(ECO_SPEF)/SS.spef
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	grep -v -- '-reference_pin' $(FLOW_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_0_start.sdc
@@ -96,33 +141,43 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SPEF)/SS.spef $(FLOW_DIR)/eco.tcl
 	  RUN_LOG_NAME_STEM=6_0_eco CNB_ECO_HOLD_MARGIN=10 \
 	  CNB_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF)/SS.spef) CNB_ECO_SPEF_FAST=$(abspath $(ECO_SPEF)/FF.spef)
 	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+	$(call record,ECO)
 
 # REPORTS
 # Area, utilization by the floorplan's definition, Vt mix and the worst setup paths at the
 # slow corner after placement.
 flow-report: $(FLOW_REPORTS)/cnb_place.rpt
 
-$(FLOW_REPORTS)/cnb_place.rpt: $(PLACED_ODB) $(FLOW_DIR)/report.tcl
+REPORT_KEY := $(call stage_key,$(PLACE_KEY),$(FLOW_DIR)/report.tcl)
+
+$(FLOW_REPORTS)/cnb_place.rpt: $(call redo,REPORT) | $(PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/report.tcl) RUN_LOG_NAME_STEM=cnb_place_report \
 	  CNB_REPORT_ODB=$(PLACED_ODB)
 	cp $(FLOW_LOGS)/cnb_place_report.log $@
+	$(call record,REPORT)
 
 placed-image: $(FLOW_WORK)/cnb_placed.png
 
-$(FLOW_WORK)/cnb_placed.png: $(PLACED_ODB) $(FLOW_DIR)/image.py
+PLACED_IMAGE_KEY := $(call stage_key,$(PLACE_KEY),$(FLOW_DIR)/image.py)
+
+$(FLOW_WORK)/cnb_placed.png: $(call redo,PLACED_IMAGE) | $(PLACED_ODB)
 	$(ORFS) 3_place.odb.def
 	klayout -zz -rd def_file=$(FLOW_RESULTS)/3_place.odb.def -rd image=$@ \
 	  -rd lef_files="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" \
 	  -r $(FLOW_DIR)/image.py
+	$(call record,PLACED_IMAGE)
 
 routed-image: $(FLOW_WORK)/cnb_routed.png
 
-$(FLOW_WORK)/cnb_routed.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/image.py
+ROUTED_IMAGE_KEY := $(call stage_key,$(ECO_KEY),$(FLOW_DIR)/image.py)
+
+$(FLOW_WORK)/cnb_routed.png: $(call redo,ROUTED_IMAGE) | $(ECO_RESULTS)/6_final.gds
 	klayout -zz -rd def_file=$(ECO_RESULTS)/6_final.def -rd image=$@ -rd routed=1 \
 	  -rd lef_files="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" \
 	  -r $(FLOW_DIR)/image.py
+	$(call record,ROUTED_IMAGE)
 
 # Macro row, lanes by colour, keep-out and pin edges, from any stage's database. The picture is
 # drawn again on every call, because FLOORPLAN_ODB may name a database older than the last one
