@@ -134,3 +134,13 @@ Runs
      - 0
      - 9,582
      - ``r13_first_pass.rst``
+   * - 14
+     - ``3998588``
+     - Synthesis and floorplan, each stage redone by the content of its inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_rebuilds.rst``
