@@ -127,9 +127,10 @@ module clock_gate_tb;
   end
 
   // GATES
-  // Indices: lane unit gates, normalizer, output FIFO, then nine gates in
-  // each lane, the FIFO entries, the memory captures, the beat slots, the
-  // rounded value and the normalizer input stage.
+  // Indices: the four lanes' unit gates, the normalizer's and the output
+  // FIFO's, then nine group gates in each lane, the FIFO entries, the memory
+  // captures, the beat slots, the rounded value and the normalizer input
+  // stage.
   localparam int LANE_GATE = 0;
   localparam int NORMALIZER_GATE = 4;
   localparam int OUTPUT_GATE = 5;
@@ -144,66 +145,73 @@ module clock_gate_tb;
   localparam int GATES = 58;
 
   string gate_names [GATES];
-  int    parent_gate [GATES];                     // gate in front of this one, -1 for core_clk
+  int    unit_gate [GATES];                       // unit gate whose enable is ANDed into this one, -1 for none
 
   initial begin
     static string groups [5] = '{"scale", "hold", "operand", "sum", "result"};
-    for (int g = 0; g < GATES; g++) parent_gate[g] = -1;
+    for (int g = 0; g < GATES; g++) unit_gate[g] = -1;
     for (int i = 0; i < 4; i++) begin
-      gate_names[LANE_GATE + i] = $sformatf("g_lane[%0d].u_clock_gate", i);
+      gate_names[LANE_GATE + i] = $sformatf("g_lane[%0d].u_lane.u_clock_gate", i);
       for (int k = 0; k < 4; k++)
         gate_names[LANE_GROUP_GATE + 9 * i + k] = $sformatf("g_lane[%0d].u_lane.g_coef[%0d].u_clock_gate", i, k);
       for (int k = 0; k < 5; k++)
         gate_names[LANE_GROUP_GATE + 9 * i + 4 + k] = $sformatf("g_lane[%0d].u_lane.u_%s_clock_gate", i, groups[k]);
-      for (int k = 0; k < 9; k++) parent_gate[LANE_GROUP_GATE + 9 * i + k] = LANE_GATE + i;
+      for (int k = 0; k < 9; k++) unit_gate[LANE_GROUP_GATE + 9 * i + k] = LANE_GATE + i;
       gate_names[COV_GATE + i] = $sformatf("u_cov_store.g_bank[%0d].u_capture_clock_gate", i);
       gate_names[SLOT_GATE + i] = $sformatf("u_result_beat.g_slot[%0d].u_clock_gate", i);
     end
-    gate_names[NORMALIZER_GATE] = "u_normalizer_clock_gate";
-    gate_names[OUTPUT_GATE] = "u_output_clock_gate";
+    gate_names[NORMALIZER_GATE] = "u_rsqrt.u_clock_gate";
+    gate_names[OUTPUT_GATE] = "u_stream_out.u_clock_gate";
     for (int k = 0; k < 3; k++) begin
       gate_names[ENTRY_GATE + k] = $sformatf("u_stream_out.g_entry[%0d].u_clock_gate", k);
-      parent_gate[ENTRY_GATE + k] = OUTPUT_GATE;
+      unit_gate[ENTRY_GATE + k] = OUTPUT_GATE;
     end
     for (int i = 0; i < 2; i++) gate_names[WGT_GATE + i] = $sformatf("u_weight_store.g_buffer[%0d].u_capture_clock_gate", i);
     gate_names[BASIS_GATE] = "u_basis_store.u_capture_clock_gate";
     gate_names[VALUE_GATE] = "u_coef_round.u_value_clock_gate";
     gate_names[INPUT_GATE] = "u_rsqrt.u_input_clock_gate";
-    parent_gate[INPUT_GATE] = NORMALIZER_GATE;
+    unit_gate[INPUT_GATE] = NORMALIZER_GATE;
     for (int g = 0; g < GATES; g++)
       if (gate_names[g] == "") $fatal(1, "gate %0d has no name", g);
   end
 
-  // GATED CLOCKS
+  // GATE CLOCKS
+  wire [GATES-1:0] gate_clock;
   wire [GATES-1:0] gated_clock;
 
+`define GATE_PINS(index, path) \
+  assign gate_clock[index] = path.clk; \
+  assign gated_clock[index] = path.gated_clk;
+
   for (genvar i = 0; i < 4; i++) begin : g_lane_clock
-    assign gated_clock[LANE_GATE + i] = dut.g_lane[i].u_clock_gate.gated_clk;
+    `GATE_PINS(LANE_GATE + i, dut.g_lane[i].u_lane.u_clock_gate)
     for (genvar k = 0; k < 4; k++) begin : g_coef
-      assign gated_clock[LANE_GROUP_GATE + 9 * i + k] = dut.g_lane[i].u_lane.g_coef[k].u_clock_gate.gated_clk;
+      `GATE_PINS(LANE_GROUP_GATE + 9 * i + k, dut.g_lane[i].u_lane.g_coef[k].u_clock_gate)
     end
-    assign gated_clock[LANE_GROUP_GATE + 9 * i + 4] = dut.g_lane[i].u_lane.u_scale_clock_gate.gated_clk;
-    assign gated_clock[LANE_GROUP_GATE + 9 * i + 5] = dut.g_lane[i].u_lane.u_hold_clock_gate.gated_clk;
-    assign gated_clock[LANE_GROUP_GATE + 9 * i + 6] = dut.g_lane[i].u_lane.u_operand_clock_gate.gated_clk;
-    assign gated_clock[LANE_GROUP_GATE + 9 * i + 7] = dut.g_lane[i].u_lane.u_sum_clock_gate.gated_clk;
-    assign gated_clock[LANE_GROUP_GATE + 9 * i + 8] = dut.g_lane[i].u_lane.u_result_clock_gate.gated_clk;
-    assign gated_clock[COV_GATE + i] = dut.u_cov_store.g_bank[i].u_capture_clock_gate.gated_clk;
-    assign gated_clock[SLOT_GATE + i] = dut.u_result_beat.g_slot[i].u_clock_gate.gated_clk;
+    `GATE_PINS(LANE_GROUP_GATE + 9 * i + 4, dut.g_lane[i].u_lane.u_scale_clock_gate)
+    `GATE_PINS(LANE_GROUP_GATE + 9 * i + 5, dut.g_lane[i].u_lane.u_hold_clock_gate)
+    `GATE_PINS(LANE_GROUP_GATE + 9 * i + 6, dut.g_lane[i].u_lane.u_operand_clock_gate)
+    `GATE_PINS(LANE_GROUP_GATE + 9 * i + 7, dut.g_lane[i].u_lane.u_sum_clock_gate)
+    `GATE_PINS(LANE_GROUP_GATE + 9 * i + 8, dut.g_lane[i].u_lane.u_result_clock_gate)
+    `GATE_PINS(COV_GATE + i, dut.u_cov_store.g_bank[i].u_capture_clock_gate)
+    `GATE_PINS(SLOT_GATE + i, dut.u_result_beat.g_slot[i].u_clock_gate)
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_entry_clock
-    assign gated_clock[ENTRY_GATE + k] = dut.u_stream_out.g_entry[k].u_clock_gate.gated_clk;
+    `GATE_PINS(ENTRY_GATE + k, dut.u_stream_out.g_entry[k].u_clock_gate)
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_buffer_clock
-    assign gated_clock[WGT_GATE + i] = dut.u_weight_store.g_buffer[i].u_capture_clock_gate.gated_clk;
+    `GATE_PINS(WGT_GATE + i, dut.u_weight_store.g_buffer[i].u_capture_clock_gate)
   end
 
-  assign gated_clock[NORMALIZER_GATE] = dut.u_normalizer_clock_gate.gated_clk;
-  assign gated_clock[OUTPUT_GATE] = dut.u_output_clock_gate.gated_clk;
-  assign gated_clock[BASIS_GATE] = dut.u_basis_store.u_capture_clock_gate.gated_clk;
-  assign gated_clock[VALUE_GATE] = dut.u_coef_round.u_value_clock_gate.gated_clk;
-  assign gated_clock[INPUT_GATE] = dut.u_rsqrt.u_input_clock_gate.gated_clk;
+  `GATE_PINS(NORMALIZER_GATE, dut.u_rsqrt.u_clock_gate)
+  `GATE_PINS(OUTPUT_GATE, dut.u_stream_out.u_clock_gate)
+  `GATE_PINS(BASIS_GATE, dut.u_basis_store.u_capture_clock_gate)
+  `GATE_PINS(VALUE_GATE, dut.u_coef_round.u_value_clock_gate)
+  `GATE_PINS(INPUT_GATE, dut.u_rsqrt.u_input_clock_gate)
+
+`undef GATE_PINS
 
   int gated_edges [GATES];
   int counted_edges [GATES];
@@ -287,9 +295,11 @@ module clock_gate_tb;
   // LOAD TERMS
   // Each group's load term as the specification's clock gating tables give
   // it, read from the unit's ports and the state it names. The memory
-  // captures take theirs from the stores' ports. The gate's own enable net is
-  // never read, so a wrong enable expression shows as a difference. The reset
-  // is added at the check.
+  // captures take theirs from the stores' ports, and a unit gate's term is
+  // the unit enable from the sequencer. The gate's own enable net is never
+  // read, so a wrong enable expression shows as a difference. The unit
+  // enable of a group gate in a lane, the normalizer or the output FIFO and
+  // the reset are added at the check.
   wire [GATES-1:0] load_term;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane_load
@@ -325,19 +335,20 @@ module clock_gate_tb;
   assign load_term[INPUT_GATE] = dut.u_rsqrt.in_valid;
 
   // CYCLE CHECK
-  // On every core edge a gate must pass the edge exactly when its load term
-  // or the core reset is set, and every edge while scan_en is high. The terms
-  // are taken late in the low phase, where the gate's latch takes its enable.
-  // A gate behind another sees only the edges that the first one passes, so
-  // a load term outside those cycles is a lost load and fails as well.
+  // On every core edge a gate must pass the edge exactly when its load term,
+  // ANDed with its unit's enable where it has one, or the core reset is set,
+  // and every edge while scan_en is high. The terms are taken late in the low
+  // phase, where the gate's latch takes its enable.
   bit checking = 1'b0;
   bit sampled = 1'b0;
   bit expected_edge [GATES];
+  bit expected_held [GATES];
   bit expected_test = 1'b0;
   bit expected_reset = 1'b0;
   int gate_errors [GATES];
   int open_cycles [GATES];                        // load term set, out of reset, scan_en low
-  int closed_cycles [GATES];                      // load term clear while the gate's input clock ran
+  int closed_cycles [GATES];                      // load term clear, out of reset, scan_en low
+  int held_cycles [GATES];                        // load term set while the unit enable is low
   int work_cycles = 0;
   int idle_cycles = 0;
   int test_cycles = 0;
@@ -347,6 +358,7 @@ module clock_gate_tb;
       gate_errors[g] = 0;
       open_cycles[g] = 0;
       closed_cycles[g] = 0;
+      held_cycles[g] = 0;
     end
   end
 
@@ -366,7 +378,8 @@ module clock_gate_tb;
         end
         if (!expected_test && !expected_reset) begin
           if (expected_edge[g]) open_cycles[g]++;
-          else if (parent_gate[g] < 0 || expected_edge[parent_gate[g]]) closed_cycles[g]++;
+          else closed_cycles[g]++;
+          if (expected_held[g]) held_cycles[g]++;
         end
         any_edge |= expected_edge[g];
       end
@@ -377,13 +390,41 @@ module clock_gate_tb;
     for (int g = 0; g < GATES; g++) counted_edges[g] = gated_edges[g];
 
     #0.4;
-    for (int g = 0; g < GATES; g++) expected_edge[g] = load_term[g] || dut.core_reset || scan_en;
+    for (int g = 0; g < GATES; g++) begin
+      expected_held[g] = unit_gate[g] >= 0 && load_term[g] && !load_term[unit_gate[g]];
+      expected_edge[g] = (load_term[g] && !expected_held[g]) || dut.core_reset || scan_en;
+    end
     expected_test = scan_en;
     expected_reset = dut.core_reset;
     sampled = checking;
 
     if (checking) check_macros();
     captured_read = dut.core_reset ? '0 : port_read & ~port_write;
+  end
+
+  // CLOCK PINS
+  // Every gate takes core_clk, so no register has two gates in series on
+  // its clock path. A gate behind a unit gate would pass the same edges and
+  // is seen only at its clock pin, which stops while the unit gate is shut.
+  int clock_errors [GATES];
+
+  initial for (int g = 0; g < GATES; g++) clock_errors[g] = 0;
+
+  task automatic check_clock_pins();
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_clock[g] !== core_clk) begin
+        errors++;
+        clock_errors[g]++;
+        if (clock_errors[g] <= 2)
+          $display("ERROR [%s] core edge %0d: gate %s clock pin %b while core_clk is %b", phase, core_edge,
+                   gate_names[g], gate_clock[g], core_clk);
+      end
+    end
+  endtask
+
+  always @(core_clk) begin
+    #0.2;
+    if (checking) check_clock_pins();
   end
 
   // IDLE WINDOWS
@@ -458,6 +499,69 @@ module clock_gate_tb;
     end
   end
 
+  // UNIT ENABLES LOW
+  // The sequencer never issues work to a stopped unit, so a group gate that
+  // lost the unit enable from its own enable would pass the whole run. While
+  // the block is idle, every load term of the lanes, the normalizer and the
+  // FIFO entries is forced on at the unit's ports and state, cycling through
+  // the coefficient indices and write pointers. The forced loads break the
+  // units' input rules, so the design's own checks are off from the window
+  // to the end of the core reset after it.
+  localparam int HOLD_CYCLES = 48;
+
+  bit         force_loads = 1'b0;
+  logic [1:0] forced_index = '0;
+  logic [1:0] forced_entry = '0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane_force
+    always @(force_loads) begin
+      if (force_loads) begin
+        force dut.g_lane[i].u_lane.valid = 1'b1;
+        force dut.g_lane[i].u_lane.hold_load = 1'b1;
+        force dut.g_lane[i].u_lane.coef_load = 1'b1;
+        force dut.g_lane[i].u_lane.coef_load_index = forced_index;
+        force dut.g_lane[i].u_lane.scale_load = 1'b1;
+        force dut.g_lane[i].u_lane.valid_stage = 4'b1111;
+        force dut.g_lane[i].u_lane.last_stage = 4'b1111;
+      end else begin
+        release dut.g_lane[i].u_lane.valid;
+        release dut.g_lane[i].u_lane.hold_load;
+        release dut.g_lane[i].u_lane.coef_load;
+        release dut.g_lane[i].u_lane.coef_load_index;
+        release dut.g_lane[i].u_lane.scale_load;
+        release dut.g_lane[i].u_lane.valid_stage;
+        release dut.g_lane[i].u_lane.last_stage;
+      end
+    end
+  end
+
+  always @(force_loads) begin
+    if (force_loads) begin
+      force dut.u_rsqrt.in_valid = 1'b1;
+      force dut.u_stream_out.beat_valid = 1'b1;
+      force dut.u_stream_out.write_pointer_q = forced_entry;
+    end else begin
+      release dut.u_rsqrt.in_valid;
+      release dut.u_stream_out.beat_valid;
+      release dut.u_stream_out.write_pointer_q;
+    end
+  end
+
+  task automatic hold_units();
+    @(negedge core_clk);
+    #0.1 force_loads = 1'b1;
+    fork
+      expect_idle(HOLD_CYCLES);
+      for (int c = 1; c < HOLD_CYCLES; c++) begin
+        @(negedge core_clk);
+        #0.1;
+        forced_index = 2'(c % 4);
+        forced_entry = 2'(c % 3);
+      end
+    join
+    #0.1 force_loads = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     $readmemh("tests/cases/common/cov.hex", cov_pool);
@@ -524,15 +628,33 @@ module clock_gate_tb;
     phase = "idle after scan enable";
     expect_idle(IDLE_CYCLES);
 
-    // Every gate must have been seen open on its load term and closed while
-    // its input clock ran, or its check proves nothing.
+    // The forced registers keep their values after the release, so a core
+    // reset clears them before the last idle window.
+    phase = "unit enables low";
+    $assertoff(0, dut);
+    hold_units();
+    phase = "core reset";
+    core_rst_n = 1'b0;
+    repeat (40) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+    $asserton(0, dut);
+
+    phase = "idle after core reset";
+    expect_idle(IDLE_CYCLES);
+
+    // Every gate must have been seen open on its load term and closed, and
+    // every group gate of a lane, the normalizer or the FIFO with its term set
+    // while its unit was stopped, or its check proves nothing.
     phase = "end";
     for (int g = 0; g < GATES; g++) begin
-      $display("gate checked %-48s open %5d closed %5d errors %0d", gate_names[g], open_cycles[g],
-               closed_cycles[g], gate_errors[g]);
+      $display("gate checked %-48s open %5d closed %5d held %3d errors %0d", gate_names[g], open_cycles[g],
+               closed_cycles[g], held_cycles[g], gate_errors[g] + clock_errors[g]);
       if (open_cycles[g] == 0 || closed_cycles[g] == 0)
         fail($sformatf("gate %s not exercised: open %0d, closed %0d cycles", gate_names[g], open_cycles[g],
                        closed_cycles[g]));
+      if (unit_gate[g] >= 0 && held_cycles[g] == 0)
+        fail($sformatf("gate %s never had its load term set while its unit was stopped", gate_names[g]));
     end
     for (int m = 0; m < MACROS; m++) begin
       $display("macro checked %-48s enabled %5d disabled %5d errors %0d", macro_names[m], enabled_cycles[m],
@@ -544,7 +666,7 @@ module clock_gate_tb;
     $display("cycles checked: %0d with work or reset, %0d idle, %0d with scan_en high",
              work_cycles, idle_cycles, test_cycles);
     if (work_cycles < 5000) fail($sformatf("only %0d cycles with work checked", work_cycles));
-    if (idle_cycles < 4 * IDLE_CYCLES) fail($sformatf("only %0d idle cycles checked", idle_cycles));
+    if (idle_cycles < 5 * IDLE_CYCLES) fail($sformatf("only %0d idle cycles checked", idle_cycles));
     if (test_cycles < 100) fail($sformatf("only %0d cycles with scan_en high checked", test_cycles));
     if (out_count != PROJECTIONS * WGT_BEATS)
       fail($sformatf("%0d output beats seen, %0d expected", out_count, PROJECTIONS * WGT_BEATS));

@@ -16,22 +16,28 @@ mkdir -p "$build"
 
 # VARIANTS
 # Each planted fault is a patch on a copy of rtl/ and names the gate it
-# breaks. The lane 0 fault ties the test enable of that lane's gate cell
-# to 1, as a fault on the cell's SE pin would for that one instance. The
-# lane enable fault opens all four lane gates and the normalizer's. The
-# others tie one group gate's enable to 1, or to the reset alone, except
-# the last two, which add a gate and a memory macro that the testbench does
-# not know. The memory fault decodes every covariance read as a read of bank
-# 1 as well, which enables that bank's macro and opens its capture gate.
+# breaks. The lane 0 fault ties the test enable of that lane's unit gate to
+# 1, as a fault on the cell's SE pin would for that one instance. The lane
+# enable fault opens the unit gates of all four lanes and the normalizer.
+# The group gate faults tie one gate's enable to 1, or to the reset alone.
+# The unit enable fault leaves the normalizer's input gate without the
+# normalizer's enable, which only the window with forced loads shows. The
+# clock fault puts FIFO entry 0's gate behind the FIFO's unit gate, where it
+# passes the same edges and differs only at its clock pin. The inventory
+# faults add a gate and a memory macro that the testbench does not know. The
+# memory fault decodes every covariance read as a read of bank 1 as well,
+# which enables that bank's macro and opens its capture gate.
 declare -A target=(
-  [lane0_test_enable]="g_lane[0].u_clock_gate"
-  [lane_enable_busy]="g_lane[0].u_clock_gate"
+  [lane0_test_enable]="g_lane[0].u_lane.u_clock_gate"
+  [lane_enable_busy]="g_lane[0].u_lane.u_clock_gate"
   [lane2_operand_open]="g_lane[2].u_lane.u_operand_clock_gate"
   [entry1_open]="u_stream_out.g_entry[1].u_clock_gate"
   [cov_bank2_capture_open]="u_cov_store.g_bank[2].u_capture_clock_gate"
   [slot3_open]="u_result_beat.g_slot[3].u_clock_gate"
   [round_value_open]="u_coef_round.u_value_clock_gate"
   [entry2_closed]="u_stream_out.g_entry[2].u_clock_gate"
+  [input_without_unit_enable]="u_rsqrt.u_input_clock_gate"
+  [entry0_behind_unit_gate]="u_stream_out.g_entry[0].u_clock_gate"
   [extra_gate]="u_spare_clock_gate"
   [extra_macro]="u_spare_sram"
   [cov_bank1_read_select]="u_cov_store.g_bank[1].u_capture_clock_gate"
@@ -41,9 +47,12 @@ declare -A target_macro=(
 )
 idle_faults=(lane0_test_enable lane_enable_busy)
 gate_faults=(lane2_operand_open entry1_open cov_bank2_capture_open slot3_open round_value_open entry2_closed)
+held_faults=(input_without_unit_enable)
+clock_faults=(entry0_behind_unit_gate)
 macro_faults=(cov_bank1_read_select)
 inventory_faults=(extra_gate extra_macro)
-variants=(rtl "${idle_faults[@]}" "${gate_faults[@]}" "${macro_faults[@]}" "${inventory_faults[@]}")
+variants=(rtl "${idle_faults[@]}" "${gate_faults[@]}" "${held_faults[@]}" "${clock_faults[@]}" "${macro_faults[@]}"
+  "${inventory_faults[@]}")
 
 prepare() {
   local name=$1 dir=$build/$1
@@ -105,6 +114,11 @@ inventory() {
 # gates with at least one wrong cycle in a run
 flagged() {
   sed -n 's/^ERROR \[[^]]*\] core edge [0-9]*: gate \([^ ]*\) passed .*/\1/p' "$build/$1/run.log" | sort -u
+}
+
+# gates whose clock pin left core_clk at least once in a run
+flagged_clocks() {
+  sed -n 's/^ERROR \[[^]]*\] core edge [0-9]*: gate \([^ ]*\) clock pin .*/\1/p' "$build/$1/run.log" | sort -u
 }
 
 # macros with at least one wrong enable in a run
@@ -185,6 +199,31 @@ for name in "${gate_faults[@]}"; do
   fi
 done
 
+# The unit enable fault must show while the units are stopped with their
+# loads forced, on its own gate and on no other.
+for name in "${held_faults[@]}"; do
+  gates=$(flagged "$name" | tr '\n' ' ')
+  if [ "${verdict[$name]}" != fail ] || [ "$gates" != "${target[$name]} " ] \
+      || ! grep -qF "ERROR [unit enables low] core edge" "$build/$name/run.log"; then
+    echo "CLOCK GATE FAIL: fault $name on ${target[$name]} shows as ${verdict[$name]}, on gates: ${gates:-none}" >&2
+    errors=$((errors + 1))
+  else
+    echo "$name: $(grep -m 1 -F "gate ${target[$name]} passed" "$build/$name/run.log")"
+  fi
+done
+
+# The clock fault must show at its gate's clock pin and nowhere in the
+# cycle check.
+for name in "${clock_faults[@]}"; do
+  gates=$(flagged_clocks "$name" | tr '\n' ' ')
+  if [ "${verdict[$name]}" != fail ] || [ "$gates" != "${target[$name]} " ] || [ -n "$(flagged "$name")" ]; then
+    echo "CLOCK GATE FAIL: fault $name on ${target[$name]} shows as ${verdict[$name]}, at clock pins: ${gates:-none}, in the cycle check: $(flagged "$name" | tr '\n' ' ')" >&2
+    errors=$((errors + 1))
+  else
+    echo "$name: $(grep -m 1 -F "gate ${target[$name]} clock pin" "$build/$name/run.log")"
+  fi
+done
+
 # The memory fault must show on its macro's enable and on its capture gate,
 # and on no other macro or gate.
 for name in "${macro_faults[@]}"; do
@@ -201,4 +240,4 @@ done
 
 [ "$errors" -eq 0 ] || exit 1
 grep "^cycles checked" "$build/rtl/run.log"
-echo "CLOCK GATE PASS: $(wc -l < "$build/rtl/gates_checked.txt") gates and $(wc -l < "$build/rtl/macros_checked.txt") macros checked, the RTL passes, all ${#idle_faults[@]} idle, ${#gate_faults[@]} gate, ${#macro_faults[@]} memory and ${#inventory_faults[@]} inventory faults are caught"
+echo "CLOCK GATE PASS: $(wc -l < "$build/rtl/gates_checked.txt") gates and $(wc -l < "$build/rtl/macros_checked.txt") macros checked, the RTL passes, all ${#idle_faults[@]} idle, ${#gate_faults[@]} gate, ${#held_faults[@]} unit enable, ${#clock_faults[@]} clock pin, ${#macro_faults[@]} memory and ${#inventory_faults[@]} inventory faults are caught"
