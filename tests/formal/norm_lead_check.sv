@@ -1,10 +1,10 @@
 // NORM LEAD AT THE NORMALIZER RESULT
 // The sequencer drives the rounding stage and its mutated copy, and the
-// normalizer runs on its gated clock, all as cnb connects them. Every other
-// input is free. Wherever the normalizer has a result out of reset, both
-// copies must hold the same norm lead. The controls leave out the lemmas.
-// One opens the gate on busy alone, so the reset no longer clears the
-// normalizer's valid pipeline.
+// normalizer takes the core clock and its unit enable, all as cnb connects
+// them. Every other input is free. Wherever the normalizer has a result out
+// of reset, both copies must hold the same norm lead. The controls leave out
+// the lemmas. One enables the normalizer on busy alone, so the reset no
+// longer clears its valid pipeline.
 module norm_lead_read_check (
   input  logic               clk,
   input  logic               reset,
@@ -32,7 +32,6 @@ module norm_lead_read_check (
   logic [5:0] norm_lead;
   logic [5:0] mutant_lead;
   logic       normalizer_clock_enable;
-  logic       normalizer_clk;
   logic       scale_valid;
   logic       scale_zero;
 
@@ -140,29 +139,23 @@ module norm_lead_read_check (
   assign normalizer_clock_enable = busy || reset;
 `endif
 
-  cnb_clock_gate u_normalizer_clock_gate (
-    .clk         (clk),
-    .enable      (normalizer_clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (normalizer_clk)
-  );
-
   cnb_rsqrt u_rsqrt (
-    .clk         (normalizer_clk),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .in_valid    (norm_valid),
-    .norm        (acc_re),
-    .out_valid   (scale_valid),
-    .mantissa    (),
-    .shift       (),
-    .zero        (scale_zero)
+    .clk          (clk),
+    .clock_enable (normalizer_clock_enable),
+    .reset        (reset),
+    .test_enable  (scan_en),
+    .in_valid     (norm_valid),
+    .norm         (acc_re),
+    .out_valid    (scale_valid),
+    .mantissa     (),
+    .shift        (),
+    .zero         (scale_zero)
   );
 
   // LEMMAS
   // One norm is in flight at a time, from the issue register through the
   // operation pipeline to the normalizer, and only while the sequencer waits
-  // for it, so the gate passes every edge and the normalizer's latency is
+  // for it, so the normalizer's unit gate passes every edge and its latency is
   // exactly 6 edges. The mutant's bit 2 toggles on every edge after the load,
   // so the two copies differ at even stages and agree at odd ones.
   localparam logic [3:0] IDLE = 4'd0;
