@@ -33,6 +33,7 @@ module tb_rsqrt;
 
   cnb_rsqrt u_dut (
     .clk(clk),
+    .clock_enable(1'b1),
     .reset(reset),
     .test_enable(1'b0),
     .in_valid(in_valid),

@@ -9,6 +9,7 @@ module tb_stream_out;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         reset;
+  logic         clock_enable;
   logic         test_enable = 1'b0;
   logic         beat_valid = 1'b0;
   logic [127:0] beat_data = '0;
@@ -68,6 +69,12 @@ module tb_stream_out;
   logic         waiting_last;
   bit           push_into_empty = 1'b0;
   int           reset_edges = 0;
+
+  // unit enable
+  // The sequencer keeps the FIFO's clock on while a credit is out. Its count
+  // takes a returned credit one edge after beat_taken is registered, so the
+  // edge that clears beat_taken still passes.
+  assign clock_enable = reset || credits < DEPTH || beat_taken;
 
   // pushes decided after each edge
   // Between pushes the data inputs carry other values, as the result beat
