@@ -32,10 +32,9 @@ the normalizer's output and 11, 18 and 95 only in power.
 The covariance capture mutant of release 1.1 (`cnb_cov_store.sv:54`) is
 no longer drawn, and its proof stays in `make formal`.
 
-All three targets are part of `make test`. We measured `make
-clock-gate` at about 2 minutes, `make formal` at 3 minutes with its four
-proofs side by side (the covariance hold proof sets the time) and `make
-unit` at under a minute.
+All three targets are part of `make test`. At commit `1317fa5` we
+measured `make clock-gate` at 218 s, `make formal` at 232 s with its
+four proofs side by side and `make unit` at under a minute.
 
 ### Clock gate enables
 
@@ -51,33 +50,51 @@ It drives the block through the ports with the first configuration of
 the workload case, covariance frame 0 and both weight frames, holds
 `out_tready` low 11 of every 17 cycles in the first projection so that
 every FIFO entry takes beats, and checks the 512 output beats against
-the case. It checks all 58 gates of the design.
+the case. It checks all 58 gates of the design: the unit gates
+(`u_clock_gate`) of the four lanes, the normalizer and the output FIFO,
+and 52 group gates.
 
 - Each gate's load term is computed in the bench from the unit's own
   ports and state, written out again from the specification's "Clock
-  gating" tables and never read from the gate's enable pin. On every core
-  edge from the fourth edge of reset on, each gate must pass the edge
-  exactly when its term or the reset is set, and every edge while
-  `scan_en` is high.
-- A load term set while the unit gate in front is shut is a lost load and
-  fails too.
-- In five windows with nothing queued and `scan_en` low, no gate may pass
-  any edge.
-- Every gate must have been seen open on its load term and closed while
-  its clock ran. The run checked 9,632 cycles with work or reset, 4,128
-  idle cycles and 100 with `scan_en` high.
+  gating" tables and never read from the gate's enable pin. A unit
+  gate's term is `busy`, or `busy` or `output_outstanding` for the FIFO,
+  read from the sequencer. On every core edge from the fourth edge of
+  reset on, each gate must pass the edge exactly when its term or the
+  reset is set, and every edge while `scan_en` is high. The term of a
+  group gate in a lane, the normalizer or the FIFO is ANDed with its
+  unit's enable.
+- The sequencer never issues work to a stopped unit, so no job tests
+  that AND. In 48 idle cycles the bench forces every load term of those
+  units on, at the units' ports and at the pipeline and pointer
+  registers that the terms name, and no gate may pass an edge. The
+  design's assertions are off from this window to the end of the core
+  reset that follows it.
+- Every gate's clock pin must follow `core_clk` in the middle of each
+  phase, so a gate placed behind another is found.
+- In six windows of 400 cycles with nothing queued and `scan_en` low, and
+  while the covariance frame streams in, no gate may pass any edge.
+- Every gate must have been seen open on its load term and closed, and
+  each group gate of a unit with its term set while the unit was
+  stopped. The run at commit `1317fa5` checked 9,672 cycles with work or
+  reset, 4,585 idle cycles and 100 with `scan_en` high.
 - The gates are listed twice, from a Yosys elaboration with the wrapper
   as a black box and from a module bound into every wrapper instance in
   the simulation, and both lists must equal the bench's.
 
 The script applies each planted fault as a patch from `tests/clock_gate/`
 to a copy of `rtl/` in `build/clock_gate/`. It passes only if the RTL
-passes and each fault is caught on the gate or macro it targets: the two
-unit gate faults of release 1.1, five group gates stuck open (lane 2
-operand, FIFO entry 1, covariance bank 2 capture, beat slot 3,
-rounded value), FIFO entry 2 stuck shut, an extra gate and an extra
-macro that the bench does not know, and the bank 1 read decode fault
-(mutant 11).
+passes and each fault is caught on the gate or macro it targets:
+
+| Fault | Caught by |
+|---|---|
+| Lane 0 unit gate test enable stuck at 1 (mutant 18) | idle window, on that gate alone |
+| Lane enable stuck at 1 (mutant 95) | idle window |
+| Group gate stuck open: lane 2 operand, FIFO entry 1, covariance bank 2 capture, beat slot 3, rounded value | cycle check, on that gate alone |
+| FIFO entry 2 stuck shut | cycle check, on that gate alone |
+| Normalizer input gate without the unit enable | cycle check in the forced window, on that gate alone |
+| FIFO entry 0 gate behind the FIFO's unit gate | clock pin check alone |
+| Extra gate, extra macro | both inventories |
+| Bank 1 read decode (mutant 11) | macro enable check and its capture gate |
 
 ### Memory macro enables
 
