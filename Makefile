@@ -77,9 +77,27 @@ floorplan-targets: place-global
 	openroad -python -exit scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB) \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk --chains
 
-.PHONY: clock-report
+.PHONY: clock-report clock-census clock-census-final
 clock-report: cts
 	CNB_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -threads 4 scripts/clock_report.tcl
+
+# Latency by the gates on each path, each gate against its group, the port registers' branches,
+# the memories against their read captures, and the hold buffer count: at the clock tree stage
+# from the placement estimate, and on the signed-off layout from its extraction.
+clock-census: cts
+	mkdir -p build/clock-census
+	for corner in SS FF; do \
+	  openroad -python -exit scripts/clock_tree_census.py --odb $(FLOW_RESULTS)/4_cts.odb --corner $$corner \
+	    --out build/clock-census/cts_$$corner.txt > build/clock-census/cts_$$corner.log 2>&1 || exit 1; \
+	done
+
+clock-census-final:
+	mkdir -p build/clock-census
+	for corner in SS FF; do \
+	  openroad -python -exit scripts/clock_tree_census.py --odb $(ECO_RESULTS)/6_final.odb --corner $$corner \
+	    --spef build/signoff/cnb/parasitics/$$corner.spef \
+	    --out build/clock-census/final_$$corner.txt > build/clock-census/final_$$corner.log 2>&1 || exit 1; \
+	done
 
 # The worst paths by class, one timing session per mode and corner of a whole sign-off run.
 # TIMING_SESSIONS names another run's timing folder.

@@ -985,13 +985,21 @@ M5. The memories' clock pins are taken off ``core_clk`` before the tree
 is built, since the tree builder would give them a branch of their own,
 clocked well ahead of the registers. Afterwards each memory gets a
 leaf buffer of its own, driven from the net that drives the register
-leaf nearest to its pin. The search starts at the memory's own
-``core_clk`` net and passes only through the tree's buffers, never
-through a clock gate, so no memory is clocked behind a gate. The
-nearest such leaf is not the gated read capture's, which can lie a
-few micrometres farther from the pin. Memories are then clocked at the registers'
-depth, and no register leaf carries a memory's 25 fF clock pin. The
-limit on clock pin slew is 60 ps at TT.
+leaf nearest to its pin, and the buffer is placed beside the pin. The
+search starts at the memory's own ``core_clk`` net and passes only
+through the tree's buffers, never through a clock gate, so no memory
+is clocked behind a gate. A gate's clock pin does not count as a
+register leaf. The nearest such leaf is not the gated read capture's,
+which can lie a few micrometres farther from the pin. Memories are then
+clocked at the registers' depth, and no register leaf carries a
+memory's 25 fF clock pin. The limit on clock pin slew is 60 ps at TT.
+
+The tree builder places its branch buffers where the tree's geometry
+puts them, and detailed placement then moves those that land on a
+macro to the nearest free site. The macro row is crossed by the
+register tree's upper branches, and when the tree builder moved their
+buffers out of the row itself, nine of them ended in one channel, up to
+135 um from the leaves they drive (release 1.2's first layout).
 
 Crossings
 ~~~~~~~~~
@@ -1043,3 +1051,9 @@ Modes
 ``func`` has ``scan_en`` and ``scan_mode`` at 0. ``shift`` has both at 1
 and both clocks at 10 ns. Scan is full scan except the reset
 synchronizers: 16 chains on ``core_clk`` and one on ``ring_clk``.
+Each chain takes a vertical stripe of its clock's flip-flops after the
+first global placement. Once the clock tree is built, each chain is
+reordered leaf by leaf, keeping its flip-flops and the sweep of its
+stripe, so that neighbours on a chain mostly share a leaf. A shift path
+between two leaves of different depth needs hold buffers for their
+skew, and with the gated branches most of them did.

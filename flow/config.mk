@@ -80,14 +80,21 @@ export POST_GLOBAL_ROUTE_TCL             = $(CNB_FLOW)/connect.tcl
 # CLOCK TREE
 # Timing repair after the tree is run by the POST_CTS hook, once the SDC has been read again
 # with the built tree, so that port delays count from the registers' mean clock arrival.
+# The tree's branch buffers are placed where the tree puts them and legalized afterwards. Run 13's
+# tree builder moved them out of the macro row instead, and nine branch buffers of the register
+# tree ended in one channel, up to 135 um from their leaves.
 export PRE_CTS_TCL            = $(CNB_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(CNB_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # TIMING REPAIR
+# Slew is repaired to 80% of the 320 ps limit. In run 13 the extracted slew at FF of the output
+# FIFO's select nets came out up to 3.7 ps over the limit that the flow's estimate had met.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
+export SLEW_MARGIN        = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -19,8 +19,9 @@ proc register_leaves {net} {
           continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[$master getType] eq "BLOCK"} {
-          # A memory already hung on its own leaf buffer is not a register.
+        if {[$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
+          # A memory already hung on its own leaf buffer is not a register, and a clock gate's
+          # pin is a branch of the gate's own depth.
           continue
         } elseif {[$master isSequential]} {
           set drives_register 1
@@ -65,13 +66,13 @@ dict for {name net_name} $::cnb_memory_clocks {
   if {$parent eq "NULL"} {
     utl::error FLW 944 "Leaf buffer [$leaf_driver getName] has no input net."
   }
-  # The new buffer starts on the leaf buffer's spot, in a row clear of the memories' keep-out;
-  # detailed placement below moves it to the nearest free site.
+  # The new buffer starts at the memory's clock pin, so that the 25 fF pin hangs on a short
+  # wire; detailed placement below moves it to the nearest free site outside the macro's halo.
+  # Started at the leaf buffer instead, run 13's buffers hung two memories 47 um away.
   set buffer [odb::dbInst_create $block $memory_buffer_master "clkbuf_memory_$memory_count"]
   set leaf_net [odb::dbNet_create $block "clknet_memory_$memory_count"]
   $leaf_net setSigType CLOCK
-  lassign [$leaf_driver getLocation] driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf_net
@@ -81,6 +82,9 @@ dict for {name net_name} $::cnb_memory_clocks {
   incr memory_count
 }
 global_connect
+detailed_placement
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the registers' mean clock arrival, which the SDC measures only once
