@@ -264,9 +264,10 @@ tests (T rows).
      - Minor
      - The clock gate test checks every gate on every edge against its
        load term
-     - ``make clock-gate``: 58 gates, six planted stuck-open group gates,
-       one stuck-closed entry gate and one unlisted gate, each caught on
-       its own gate
+     - ``make clock-gate``: 58 gates and 7 memory enables, thirteen
+       planted faults (stuck-open and stuck-closed gates, a unit enable,
+       a group gate without its unit enable, a group gate behind its unit
+       gate, an unlisted gate and memory), each caught on its own gate
    * - S7
      - The memories are clocked from the net that drives the register
        leaf nearest to their pins. That register is now the gated read
@@ -320,15 +321,22 @@ tests (T rows).
      - Run ``framing`` and ``workload`` (back-pressure), unit bench
        ``tb_stream_out``
    * - S13
-     - Lane and FIFO registers sit two gates deep, others one or none,
+     - Lane and FIFO registers sat two gates deep, others one or none,
        with no rule for the clock tree across gate levels, and a gate's
        enable is timed to a clock pin ahead of its registers
-     - Minor
-     - Every enable comes from registers of the operation pipeline or the
-       unit. The tree builder times each gate's subtree. Sign-off checks
-       setup and hold of every gate enable at SS and FF
-     - Sign-off timing of run 13. The skew across gate levels and the
-       hold buffers it costs are recorded there
+     - Serious once measured: run 13's tree delayed every other branch
+       to match the two-gate paths (latency 471 ps against 301 in
+       release 1.1) and its hold repair doubled
+     - Design change at ``8bebd47``: each unit gate moved into its unit
+       and clocks only the registers that load on every enabled edge,
+       and every group gate takes ``core_clk`` with the unit enable in
+       its load term, so no register has two gates in series. The
+       clock gate test checks that every gate's clock pin is
+       ``core_clk``. Sign-off checks setup and hold of every gate
+       enable at SS and FF
+     - ``make clock-gate`` (clock pin check and its planted fault);
+       the tree's latency, skew and hold buffers before and after are
+       in the record of run 16
    * - S14
      - The normalizer's spacing assertion was not stated exactly
      - Minor

@@ -89,6 +89,9 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -ver
     lappend pins $pin
   }
   close $log
+  if {[llength $pins] == 0} {
+    error "DRT-1231 named no pin in $::env(LOG_DIR)/6_0_eco.log."
+  }
   global_route -start_incremental
   foreach pin [lsort -unique $pins] {
     set inst [$block findInst [file dirname $pin]]

@@ -106,7 +106,7 @@ Closed for 1.2:
   RTL: projection 143 cycles, iteration 5,152, turnaround 8.
 - Own checks on the new RTL: unit benches, the four proofs with their
   controls (`make formal`), the clock gate test over all 58 gates and
-  the seven memory enables with eleven planted faults
+  the seven memory enables with thirteen planted faults
   (`make clock-gate`), the crossing reset tests with three planted
   faults (`make crossing-reset`), the four-state reset simulation and
   the turnaround monitor. Seven sign-off survivors, each seen by one of
@@ -178,7 +178,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
-| `make formal`, `clock-gate` | The four proofs with their controls; the clock gate test with its memory macro check and its eleven planted faults |
+| `make formal`, `clock-gate` | The four proofs with their controls; the clock gate test with its memory macro check and its thirteen planted faults |
 | `make placed-image`, `routed-image`, `floorplan-image` | Layout pictures into `build/flow/`; the floorplan picture takes `FLOORPLAN_ODB`, by default the ECO layout |
 | `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
 
