@@ -162,7 +162,7 @@ views: eco $(VIEW_SIGNOFF)/timing/func/SS/sta.tcl
 	    > $(VIEWS)/models_$${session/\//_}.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h "^Error\|views_liberty_finish" $(VIEWS)/models_*.log; exit $$status
+	grep "^Error\|views_liberty_finish" $(VIEWS)/models_*.log; exit $$status
 
 VIEW_TIMING_KEY := $(call stage_key,$(ECO_KEY),$(SIGNOFF_FILES))
 
