@@ -134,7 +134,9 @@ accumulator-report:
 
 # The hand-off views of the ECO layout. The constraints and timing models come from the sign-off
 # tool's own timing sessions of that layout, one for each mode and corner, and cnb.spef is their
-# extraction. It has one RC corner, so its SS and FF files hold the same extraction.
+# extraction. It has one RC corner, so its SS and FF files hold the same extraction. VIEW_SIGNOFF
+# names the sign-off run folder they are taken from: a timing run of their own by default, the
+# whole run's folder in make signoff.
 .PHONY: views views-check
 VIEWS = build/views
 VIEW_SIGNOFF = $(VIEWS)/signoff
@@ -166,8 +168,10 @@ views: eco $(VIEW_SIGNOFF)/timing/func/SS/sta.tcl
 
 VIEW_TIMING_KEY := $(call stage_key,$(ECO_KEY),$(SIGNOFF_FILES))
 
-$(VIEW_SIGNOFF)/timing/func/SS/sta.tcl: $(call redo,VIEW_TIMING) | $(ECO_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) --only timing --out $(VIEW_SIGNOFF)
+# Only the views' own timing run is made here. In make signoff, VIEW_SIGNOFF names the whole
+# run's folder, which this rule must never empty.
+$(VIEWS)/signoff/timing/func/SS/sta.tcl: $(call redo,VIEW_TIMING) | $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) --only timing --out $(VIEWS)/signoff
 	$(call record,VIEW_TIMING)
 
 # Reads back what make views left in build/views as a parent would, compares every port arc of the
@@ -181,16 +185,28 @@ views-check:
 scan-flush: place-global
 	bash tests/scan/run_scan_flush.sh --odb $(GLOBAL_PLACED_ODB)
 
-# The whole run, then the project's own checks on the same layout.
+# The whole run, then the project's own checks on the same layout, the views among them, built
+# from the run's own timing sessions. The checks run under -k, so that a failing one hides none
+# after it. make signoff fails when a check fails, and otherwise exits as the sign-off run did.
+SIGNOFF_CHECKS = signoff-floorplan signoff-scan-flush reset-four-state accumulator-report turnaround \
+  clock-gate crossing-reset signoff-views
+
+.PHONY: $(SIGNOFF_CHECKS)
 signoff: eco
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS); echo $$? > build/signoff.exit
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) VIEW_SIGNOFF=build/signoff/cnb
+	exit $$(cat build/signoff.exit)
+
+signoff-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk --chains
+
+signoff-scan-flush:
 	bash tests/scan/run_scan_flush.sh --odb $(ECO_RESULTS)/6_final.odb
-	bash tests/reset/run_reset.sh
-	$(MAKE) --no-print-directory accumulator-report
-	$(MAKE) --no-print-directory turnaround
-	exit $$(cat build/signoff.exit)
+
+# The check follows the views it reads, so that a set left by an earlier run is never passed.
+signoff-views: views
+	$(MAKE) --no-print-directory views-check
 
 # CONTINUOUS INTEGRATION
 

@@ -173,8 +173,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make ci` | What CI runs: cases regenerated and compared, `make test`, the function checks of `signoff`, and beside them the flow through global placement with its checks, `signoff --early` and the scan flush |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages into `build/flow/`; each stage restarts from the previous stage's database |
 | `make eco` | Hold repair on the routed layout with its sign-off extraction, incremental routing, fill and GDS (flow variant `eco`) |
-| `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
-| `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, an SDC view and an early and a late model for each mode and corner), from the sign-off tool's own timing sessions; then their read-back, the comparison of every port arc with flat timing (`runs/excerpts/views_arcs.txt`) and eight planted faults the check must refuse |
+| `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks on that layout, each run even when one before it fails: floorplan and scan targets, scan flush, four-state reset, accumulator report, turnaround monitor, clock gate test, crossing reset tests, and the views from the run's own timing sessions with their check. It fails when an own check fails, and otherwise exits as the sign-off run did. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
+| `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, an SDC view and an early and a late model for each mode and corner), from the sign-off tool's own timing sessions (a timing run of their own, or the whole run's under `make signoff`); then their read-back, the comparison of every port arc with flat timing (`runs/excerpts/views_arcs.txt`) and eight planted faults the check must refuse |
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
