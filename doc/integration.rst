@@ -4,19 +4,32 @@ Gulbene-CNB integration notes
 These notes are for the radio-unit top that instantiates the ``cnb``
 macro once. Ports, registers and behaviour are in the interface
 document, and the arithmetic, pipeline and floorplan in the
-specification. Figures below come from the release run named in the
-README, which is release 1.1's (tag ``v1.1``). Release 1.2 has a
-smaller outline (die 217.026 x 169.320 um) with the same pin edges,
-layers and supply straps' scheme, and its views have not been built
-yet, so a top must keep using release 1.1's views until they are.
+specification.
+
+They describe release 1.2, which is not signed off yet. Its outline is
+fixed at the freeze. Every other figure names the run it comes from:
+
+- Run 13 is the whole sign-off run on run 13's routed layout before the
+  hold ECO, which that run could not complete.
+- Run 13 views are ``make views`` and ``make views-check`` on the same
+  layout, put in place of the ECO layout, with the views' timing
+  sessions from a timing run of their own.
+
+The release run builds the ECO layout of the release RTL, whose clock
+gates differ from run 13's, and its own views. It replaces every
+figure below that names run 13. Until then a top must keep using
+release 1.1's views, which these notes describe at tag ``v1.1``.
 
 Outline and pins
 ----------------
 
-The macro is 229.446 x 177.960 um (core 227.286 x 175.800 um), about
-1.3 times as wide as tall. It must be placed on the 8.64 um grid that
+The macro is 217.026 x 169.320 um (core 214.866 x 167.160 um), about
+1.28 times as wide as tall. It must be placed on the 8.64 um grid that
 every track pitch and the row site divide. Placed off that grid, the
 top's router finds no access point on some pins.
+
+The pin edges and layers are fixed by the floorplan. The positions
+along each edge are run 13's, read from the abstract of run 13 views.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +38,16 @@ top's router finds no access point on some pins.
      - Edge
      - Layer
    * - ``cov_*``, ``wgt_*`` (262 pins)
-     - West, 66.7 to 91.8 um from the bottom edge
+     - West, 58.1 to 83.2 um from the bottom edge
      - M4
    * - ``out_*`` (131 pins)
-     - East, 99.2 to 150.9 um from the bottom edge, above the keep-out
+     - East, 125.8 to 153.2 um from the bottom edge, above the keep-out
      - M4
    * - Clocks, resets, ring, scan (145 pins)
-     - North
+     - North, 24.2 to 216.0 um from the west edge
      - M5
    * - ``VDD``, ``VSS``
-     - 11 straps each across the block, 1.6 um wide, pitch 21.6 um
+     - 10 straps each across the block, 1.6 um wide, pitch 21.6 um
      - M9
 
 Signals use M1 to M7. The abstract obstructs M1 to M8 over the whole
@@ -61,17 +74,22 @@ straps pass over each memory onto its M4 supply stripes.
 
    * - Figure
      - Value
+     - Run
      - Note
    * - Power of the ``workload`` bench run at TT
-     - 78.1 mW
-     - Estimate. The memories have a typical view only, counted at 3 mW each
+     - 67.2 mW
+     - Run 13
+     - Estimate. The memories have a typical view only, counted at 3 mW
+       each
    * - Static IR drop inside the block
-     - 1.61% of the supply (11.3 mV)
+     - 1.59% of the supply (11.1 mV)
+     - Run 13
      - Estimate on the same grounds, with the M9 pins as feed points
 
 The static IR-drop limit of 3% of the supply is shared between the
-levels, since their drops add. The top must keep its drop from the
-bumps to the block's M9 pins within the remaining 1.39%.
+levels, since their drops add. With run 13's drop, the top must keep
+its drop from the bumps to the block's M9 pins within the remaining
+1.41%.
 
 Clocks and resets
 -----------------
@@ -104,11 +122,10 @@ Port budgets
 
 The block is signed off with these budgets outside it, counted from
 the clock arrival at a register near the mean of the block's
-registers. The top must balance its clock tree to that arrival, which
-is the sign-off run's ``clock_latency_ns`` figure. The SDC views give
-each budget as a plain port delay from the clock's edge at the block's
-clock port, and name the reference register and its arrivals (see
-Views).
+registers. The top must balance its clock tree to that arrival (see
+Clock latency). The SDC views give each budget as a plain port delay
+from the clock's edge at the block's clock port, and name the
+reference register and its arrivals (see Views).
 
 .. list-table::
    :header-rows: 1
@@ -129,22 +146,75 @@ Views).
      - Clock of the chain
      - 40% of the period
 
-The hold margin left inside the block at FF is about 10 ps on the
-stream inputs, which the block's hold ECO was set to reach, and
-40 ps on the outputs. Flat timing with the top can read a few ps
-less, so the top should not count on more than the inputs' figure.
+The hold ECO is set to leave 10 ps of hold slack at FF on the stream
+inputs. Without it, run 13 views give -2.0 ps on ``cov_tdata[126]``,
+-1.8 ps on ``cov_tdata[120]`` and -0.9 ps on ``out_tready`` at FF, the
+three misses that sign-off reports for that layout, and the FF models
+carry them. The outputs keep 39.8 ps (``ring_out_data[23]``), and
+85.2 ps on ``out_*``. Flat timing with the top can read a few ps less,
+so the top should count on no more than the ECO's 10 ps at the inputs.
 
 ``ring_in_node`` must be tied to the block's node number. It is timed
 as a ``ring_clk`` input, so a tie cell serves.
+
+Clock latency
+-------------
+
+The gates on the clock paths of release 1.2 make the block's clock
+latency larger than release 1.1's (mean arrival 301 ps at SS in run
+09). Sign-off's mean arrival at the registers, the ``clock_latency_ns``
+figure at SS, is the arrival the top balances to. Each SDC view counts
+its port delays from one reference register near that mean, and each
+model carries the latency from its clock pin to the registers in its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the
+constraints' driver at the clock port and the derates counted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (run 13)
+     - Reference register, early to late (run 13 views)
+     - Clock tree path in the models (run 13 views)
+   * - ``core_clk``
+     - SS
+     - 470.7 ps
+     - 436.8 to 504.7 ps
+     - 387.0 to 559.6 ps
+   * - ``core_clk``
+     - FF
+     - 278.0 ps
+     - 259.0 to 297.0 ps
+     - 223.8 to 342.1 ps
+   * - ``ring_clk``
+     - SS
+     - 105.1 ps
+     - 97.0 to 113.2 ps
+     - 95.8 to 116.1 ps
+   * - ``ring_clk``
+     - FF
+     - 59.5 ps
+     - 55.2 to 63.8 ps
+     - 54.3 to 66.1 ps
+
+Both modes give the same figures. In run 13 views the reference
+registers are ``g_lane[0].u_lane/mantissa[10]`` (SS) and
+``g_lane[0].u_lane/mantissa[12]`` (FF) on ``core_clk``, and
+``u_regs/config_q[0]`` (SS) and ``u_regs/config_send_q[5]`` (FF) on
+``ring_clk``. Sign-off picks them again on every layout, so a top must
+take them from the header of the views it reads.
 
 Test
 ----
 
 - ``scan_en`` selects shift. It must be 0 in functional operation.
 - ``scan_in[15:0]`` and ``scan_out[15:0]`` are 16 chains on
-  ``core_clk``, bit 16 a chain on ``ring_clk``. The chains hold 472 or
-  473 flip-flops each on ``core_clk`` and 251 on ``ring_clk``. They
-  invert, as the scan flip-flops have only an inverted output.
+  ``core_clk``, bit 16 a chain on ``ring_clk``. In run 13's layout the
+  chains hold 362 flip-flops each on ``core_clk`` and 251 on
+  ``ring_clk``. Each scan flip-flop inverts, as it has only an
+  inverted output, so a chain of odd length inverts (in run 13 the
+  ``ring_clk`` chain alone).
 - The reset synchronizers are not scanned. In test they are driven by
   the reset pins, as in operation.
 - ``scan_mode`` is the chip's test mode select. No logic of this block
@@ -155,11 +225,13 @@ Views
 -----
 
 ``make views`` builds the hand-off views into ``build/views/`` from the
-signed-off ECO layout, and ``make views-check`` reads them back as a
-parent would. None of them is committed. The constraints and models
-come from the sign-off tool's own timing sessions of that layout, one
-for each mode and corner, so they carry the numbers that the block was
-signed off with.
+ECO layout, and ``make views-check`` reads them back as a parent would.
+None of them is committed. The constraints and models come from the
+sign-off tool's own timing sessions of that layout, one for each mode
+and corner, so they carry the numbers that the block was signed off
+with. ``make signoff`` builds and checks the views from the whole
+sign-off run's sessions and extraction. Alone, ``make views`` runs the
+tool's timing checks into a folder of its own first.
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +293,18 @@ them, each under the comment that gives its reason.
 
 A fresh OpenSTA session that reads ``cnb.v``, ``cnb.spef``, the
 corner's libraries and one SDC view gives the sign-off session's slack
-at every port. ``make views-check`` compares the two, and in the
-release run they agreed within 0.001 ps.
+at every port. ``make views-check`` compares the two, and in run 13
+views they agreed within 0.001 ps.
 
 The kit's clock gate cells carry a condition on their ``CLK`` to
 ``GCLK`` arc, and with it OpenSTA passes no clock edge through a gate
-whose ``SE`` is held at 1. In shift mode that leaves the output
-stream's registers untimed. Sign-off reads the sequential libraries
-without the condition, and so do the views' sessions. A top that times
-shift mode must do the same, or its output stream paths go untimed.
+whose ``SE`` is held at 1. In shift mode that leaves every register
+behind a gate untimed, which in release 1.2 includes register groups
+of every lane, the output FIFO entries and the memory read captures.
+Sign-off reads the
+sequential libraries without the condition, and so do the views'
+sessions. A top that times shift mode must do the same, or those paths
+go untimed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -246,6 +321,10 @@ them::
     ...
     set_timing_derate -early -cell_delay 1.0 [get_cells u_cnb]
     set_timing_derate -late -cell_delay 1.0 [get_cells u_cnb]
+
+Each corner's models are written in a session that has that corner's
+libraries alone. With several corners loaded, the FF models would take
+the SS clock-to-output delays and hide hold misses at the top.
 
 The model writer sets the derates aside, takes clock to output from
 the latest path only, and sees each port as an ideal source. The
@@ -271,29 +350,28 @@ at its driver only. Each arc then takes the difference between the
 flat arrival at the port and the parent's at the pin, for data and
 clock alike, so that the models agree with flat timing under the
 constraints' drivers (``BUFx2_ASAP7_75t_R``) and loads (4 fF, 8 fF on
-``out_*``). In the release run these terms reached 51.5 ps on an
-input check and 130.5 ps on an early clock-to-output table at SS, and
-21.2 and 88.2 ps at FF. A top with other drivers or loads gets its own
-driver's delay into the pin capacitance and the writer's load slope,
-which the check does not cover. One probe on the release layout, func
-at SS only, with ``BUFx4_ASAP7_75t_R`` drivers and twice the loads,
-found every port arc within 4.8 ps of optimism and 5.1 ps of
-pessimism. The models carry the block's clock
-latency in their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs, with the constraints' driver at the clock port counted in, and
-the top's tree must allow for it.
+``out_*``). In run 13 views these terms reached 65.0 ps on an input
+check and 144.4 ps on a clock-to-output table at SS, and 26.7 and
+80.3 ps at FF. A top with other drivers or loads gets its own driver's
+delay into the pin capacitance and the writer's load slope, which the
+check does not cover. One probe on run 13 views, func at SS only,
+with ``BUFx4_ASAP7_75t_R`` drivers and twice the loads in both flat
+timing and the parent, found every port arc within 4.3 ps of optimism
+and 4.4 ps of pessimism, both at ``scan_out[3]`` (4.8 and 5.1 ps on
+release 1.1's layout).
 
 ``make views-check`` places the models in a parent whose ports carry
 the view's port constraints (clocks, uncertainty, derates, drivers,
 loads and port delays), and compares the slack of every port (setup
 and hold at inputs, late and early at outputs) with flat timing under
 the same view. No arc may be more than 5 ps optimistic, and none may
-be 20 ps or more pessimistic. In the release run the 4,264 arcs of both
-modes and corners lay within 0.004 ps of optimism and 0.16 ps of
-pessimism (``runs/excerpts/views_arcs.txt``; the check lists every
-arc in ``build/views-check/views_arcs_ports.txt``), so paths across the
-block's ports can be signed off at the top with the models. ``scan_en`` and ``scan_mode`` are held by case analysis in
-both modes and have no arcs.
+be 20 ps or more pessimistic. In run 13 views the 4,264 arcs of both
+modes and corners lay within 0.003 ps of optimism and 1.41 ps of
+pessimism, the most on ``ring_in_node[1]`` setup at SS. The check
+writes its summary to ``runs/excerpts/views_arcs.txt`` and lists every
+arc in ``build/views-check/views_arcs_ports.txt``. ``scan_en`` and
+``scan_mode`` are held by case analysis in both modes and have no
+arcs.
 
 The memories have only a typical timing view, so every figure that
 depends on their timing is an estimate. Sign-off derates them by 10%.

@@ -134,8 +134,11 @@ Open, and written down:
 - The clock tree's latency at the registers rose with the gates in
   series, and hold repair after the tree inserted more buffers than in
   1.1 (run 13). The tree settings were not changed for this pass.
-- The timing models, SDC views and abstract of 1.2 have not been built.
-  `doc/integration.rst` describes release 1.1's views.
+- The views of 1.2 have been built only on run 13's layout before the
+  ECO, in its place, to try the views flow on the new outline (both
+  modes and corners, the port arcs and the eight planted faults passed).
+  `doc/integration.rst` quotes those figures as run 13's. The release
+  run builds the views of its own ECO layout.
 - Power and IR drop rest on the memories' typical-only views, so they
   are estimates.
 - The covariance hold proof has a shallow control, refuted before any
