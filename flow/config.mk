@@ -76,6 +76,13 @@ export POST_GLOBAL_PLACE_TCL             = $(CNB_FLOW)/connect.tcl
 export POST_RESIZE_TCL                   = $(CNB_FLOW)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CNB_FLOW)/connect.tcl
 export POST_GLOBAL_ROUTE_TCL             = $(CNB_FLOW)/connect.tcl
+# LANE_REGIONS = 1 fences each lane in a region of its own for both global placements (runs 11
+# and 15). The default flow places the lanes without regions.
+LANE_REGIONS ?= 0
+ifeq ($(LANE_REGIONS),1)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CNB_FLOW)/lane_regions.tcl
+export PRE_RESIZE_TCL               = $(CNB_FLOW)/lane_regions.tcl
+endif
 
 # CLOCK TREE
 # Timing repair after the tree is run by the POST_CTS hook, once the SDC has been read again

@@ -73,7 +73,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(call redo,FLOORPLAN) | $(FLOW_OBJECTS)/floorp
 	$(call record,FLOORPLAN)
 
 # PLACEMENT
-PLACE_GLOBAL_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(addprefix $(FLOW_DIR)/,pins.tcl connect.tcl scan_stitch.tcl))
+# The lane regions' setting is part of the key, so that switching it redoes placement.
+LANE_REGIONS ?= 0
+PLACE_GLOBAL_KEY := $(call stage_key,$(FLOORPLAN_KEY) regions$(LANE_REGIONS),$(addprefix $(FLOW_DIR)/,pins.tcl \
+  connect.tcl scan_stitch.tcl lane_regions.tcl))
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(call redo,PLACE_GLOBAL) | $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -11,6 +11,7 @@ LANE_PARTS = [
     ("multiplier", re.compile(r"^u_cmul/")),
     ("round", re.compile(r"^u_round_(re|im)/")),
     ("update adder", re.compile(r"^u_update_add_(re|im)/")),
+    ("clock gates", re.compile(r"^(g_coef\[\d+\]\.)?u_(\w+_)?clock_gate/")),
     ("lane registers", re.compile(r"^[^/]*\$_\w+_$")),
     ("lane logic", re.compile(r"^[^/]*$")),
 ]
@@ -21,6 +22,7 @@ DUMPS = ["session.txt", "cells.tsv", "nets.tsv", "slacks.tsv", "paths.tsv"]
 parser = argparse.ArgumentParser()
 parser.add_argument("--session", default="/var/cache/cnb-rel11/signoff/cnb/timing/func/SS/sta.tcl",
                     help="sign-off timing session of one mode and corner")
+parser.add_argument("--odb", help="placed database instead of a session, for the cell groups alone")
 parser.add_argument("--work", required=True, help="folder for the layout and timing dumps")
 parser.add_argument("--refresh", action="store_true", help="dump again even if the dumps are there")
 parser.add_argument("--bin", type=float, default=5.0, help="grid bin, um")
@@ -67,16 +69,23 @@ def label(name):
 
 
 # DUMPS
-# One OpenROAD session of the sign-off timing writes positions, nets, slacks and paths.
+# One OpenROAD session of the sign-off timing writes positions, nets, slacks and paths. A
+# database alone gives the positions.
+if arguments.odb:
+    DUMPS = ["cells.tsv"]
+    source = ("CNB_LANE_ODB", arguments.odb)
+else:
+    source = ("CNB_SESSION", arguments.session)
 work = os.path.abspath(arguments.work)
 os.makedirs(work, exist_ok=True)
 if arguments.refresh or not all(os.path.exists(os.path.join(work, name)) for name in DUMPS):
-    if not os.path.exists(arguments.session):
-        sys.exit(f"lane_groups: no session {arguments.session}")
+    if not os.path.exists(source[1]):
+        sys.exit(f"lane_groups: no session or database {source[1]}")
     for name in DUMPS:
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
-    environment = dict(os.environ, CNB_SESSION=os.path.abspath(arguments.session), CNB_LANE_DUMP=work)
+    environment = dict(os.environ, CNB_LANE_DUMP=work)
+    environment[source[0]] = os.path.abspath(source[1])
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "lane_groups.tcl")
     with open(os.path.join(work, "dump.log"), "w") as log:
         status = subprocess.run(["openroad", "-no_splash", "-threads", "4", "-exit", script],
@@ -90,8 +99,11 @@ def rows_of(name):
         return [line.rstrip("\n").split("\t") for line in handle]
 
 
-[(session, worst)] = rows_of("session.txt")
-print(f"Session {session}, worst setup slack {float(worst) * 1e12:.3f} ps")
+if arguments.odb:
+    print(f"Database {os.path.abspath(arguments.odb)}")
+else:
+    [(session, worst)] = rows_of("session.txt")
+    print(f"Session {session}, worst setup slack {float(worst) * 1e12:.3f} ps")
 print()
 
 cells = {plain(name): (float(x), float(y)) for name, _, x, y in rows_of("cells.tsv")}
@@ -197,6 +209,8 @@ for lane in sorted(summary):
         counts = collections.Counter(label(name).split(" ", 2)[2] for name in members)
         rows.append([f"g_lane[{lane}] group {'AB'[index]}"] + [f"{counts[part]:,}" for part in parts])
 table("Lane parts by group, cells", ["group"] + parts, rows)
+if arguments.odb:
+    sys.exit(0)
 
 # NETS
 slack_at = {}

@@ -1,11 +1,15 @@
-set session $::env(CNB_SESSION)
 set dump [file normalize $::env(CNB_LANE_DUMP)]
-source [file join [file dirname [info script]] signoff_session.tcl]
+if {[info exists ::env(CNB_LANE_ODB)]} {
+  read_db $::env(CNB_LANE_ODB)
+} else {
+  set session $::env(CNB_SESSION)
+  source [file join [file dirname [info script]] signoff_session.tcl]
 
-# SESSION
-set handle [open $dump/session.txt w]
-puts $handle "$session\t[sta::worst_slack_cmd max]"
-close $handle
+  # SESSION
+  set handle [open $dump/session.txt w]
+  puts $handle "$session\t[sta::worst_slack_cmd max]"
+  close $handle
+}
 
 # CELLS
 set block [ord::get_db_block]
@@ -22,6 +26,10 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \t]
 }
 close $handle
+if {[info exists ::env(CNB_LANE_ODB)]} {
+  puts "dumped $dump"
+  exit
+}
 
 # NETS
 set handle [open $dump/nets.tsv w]
