@@ -144,3 +144,13 @@ Runs
      - 
      - 
      - ``r14_rebuilds.rst``
+   * - 15
+     - ``c770cea``, without and with ``LANE_REGIONS=1``
+     - Clock tree, with and without a region for each lane, and a global routing probe
+     - 0 (worst slack +14.5 without, +12.2 with)
+     - 0
+     - +12.8 without, +12.2 with (placement estimate)
+     - 0 (global routing probe)
+     - not run
+     - 9,095 without, 9,019 with
+     - ``r15_lane_regions_cts.rst``
