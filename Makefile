@@ -77,7 +77,7 @@ floorplan-targets: place-global
 	openroad -python -exit scripts/check_floorplan.py --odb $(GLOBAL_PLACED_ODB) \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk --chains
 
-.PHONY: clock-report clock-census clock-census-final
+.PHONY: clock-report clock-census clock-census-final cts-trial
 clock-report: cts
 	CNB_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -threads 4 scripts/clock_report.tcl
 
@@ -90,6 +90,18 @@ clock-census: cts
 	  openroad -python -exit scripts/clock_tree_census.py --odb $(FLOW_RESULTS)/4_cts.odb --corner $$corner \
 	    --out build/clock-census/cts_$$corner.txt > build/clock-census/cts_$$corner.log 2>&1 || exit 1; \
 	done
+
+# A trial of the tree on the placed database, judged by the hold shortfall before repair. The
+# flow's scan order is kept and put back afterwards.
+CTS_TRIAL ?= build/cts-trial
+cts-trial: place
+	mkdir -p $(CTS_TRIAL)
+	cp $(FLOW_RESULTS)/scan_chains.txt $(CTS_TRIAL)/scan_chains.txt
+	$(ORFS_LATE) run RUN_SCRIPT=$(abspath scripts/cts_trial.tcl) RUN_LOG_NAME_STEM=cts_trial \
+	  CNB_TRIAL_ODB=$(abspath $(CTS_TRIAL))/4_cts.odb CNB_TRIAL_ARGS="$(CTS_TRIAL_ARGS)" \
+	  > $(CTS_TRIAL)/trial.log 2>&1; status=$$?; \
+	  cp $(CTS_TRIAL)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt; \
+	  grep "FLW-0970" $(CTS_TRIAL)/trial.log; exit $$status
 
 clock-census-final:
 	mkdir -p build/clock-census
