@@ -101,7 +101,7 @@ cts-trial: place
 	  CNB_TRIAL_ODB=$(abspath $(CTS_TRIAL))/4_cts.odb CNB_TRIAL_ARGS="$(CTS_TRIAL_ARGS)" \
 	  > $(CTS_TRIAL)/trial.log 2>&1; status=$$?; \
 	  cp $(CTS_TRIAL)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt; \
-	  grep "FLW-0970" $(CTS_TRIAL)/trial.log; exit $$status
+	  grep "FLW-0970" $(CTS_TRIAL)/trial.log; test $$status -eq 0 && grep -q "FLW-0970.*fast" $(CTS_TRIAL)/trial.log
 
 clock-census-final:
 	mkdir -p build/clock-census

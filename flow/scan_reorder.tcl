@@ -3,10 +3,15 @@
 # different leaves and gates, and each such shift path needs hold buffers for the skew between
 # them. Each chain keeps its flip-flops, and they are taken leaf by leaf: a leaf's flip-flops come
 # together at the mean of their old positions, in their old order.
+# The order stitched at placement is kept beside the new one, so that the stage can run again.
 set block [ord::get_db_block]
 set chains_file $::env(RESULTS_DIR)/scan_chains.txt
+set placed_file $::env(RESULTS_DIR)/scan_chains_placed.txt
+if {![file exists $placed_file]} {
+  file copy $chains_file $placed_file
+}
 set chains [dict create]
-set file [open $chains_file]
+set file [open $placed_file]
 while {[gets $file line] >= 0} {
   if {[string index $line 0] eq "#"} {
     continue
