@@ -45,9 +45,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO REDO
-# A net is rerouted when one of its cells is new, resized or moved.
+# A net is rerouted when one of its cells is new, resized or moved, or lies beside such a cell.
+# A new cell sits where the routed layout had filler, under the pin access of its neighbours.
+# Rerouting only the changed cells' nets left run 16's router at 396 spacing violations on M1
+# and M2 from its first iteration on, since the neighbours' wires were not its to move.
 set changed_nets {}
 set changed_cells 0
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
@@ -55,6 +60,25 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -68,7 +92,8 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 950 "ECO changed $changed_cells cells; [dict size $changed_nets] nets are routed again."
+utl::info FLW 950 "ECO changed $changed_cells cells; the [dict size $changed_nets] nets of those and\
+  [expr {$neighbours - $changed_cells}] cells beside them are routed again."
 if {$changed_cells == 0} {
   utl::warn FLW 951 "Hold repair changed nothing."
 }
@@ -79,7 +104,7 @@ if {$changed_cells == 0} {
 # and the routing starts again, at most three times.
 global_route -end_incremental
 set attempt 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
   if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
     error $message
   }
