@@ -45,10 +45,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO REDO
-# A net is rerouted when one of its cells is new, resized or moved, or lies beside such a cell.
-# A new cell sits where the routed layout had filler, under the pin access of its neighbours.
-# Rerouting only the changed cells' nets left run 16's router at 396 spacing violations on M1
-# and M2 from its first iteration on, since the neighbours' wires were not its to move.
+# A net is rerouted when one of its cells is new, resized or moved, or lies beside such a cell,
+# since a new cell sits where the routed layout had filler, under its neighbours' pin access.
+# With only the changed cells' nets free, run 16's first ECO still had 396 spacing violations on
+# M1 and M2 after two iterations and was stopped there. With the neighbours' nets free too, the
+# same ECO came to none at the fourth.
 set changed_nets {}
 set changed_cells 0
 set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
