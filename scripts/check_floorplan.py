@@ -493,7 +493,8 @@ def check_chains(block, required):
             current, ports = follow(output.getNet(), nets) if output.getNet() else ([], [])
             current = [inst for inst in current if inst.getId() != flop.getId()]
             if ports and not current:
-                end = ports[0]
+                # The last flip-flop may also drive a functional output, such as a port register.
+                end = f"scan_out[{index}]" if f"scan_out[{index}]" in ports else ports[0]
                 break
         chains[index] = (length, domains, end)
     if not stitched:

@@ -10,6 +10,7 @@ it, is not used). Arrivals are the latest rising arrival at the pin, in ps.
 import argparse
 import glob
 import os
+import re
 import statistics
 import sys
 
@@ -129,14 +130,20 @@ say(f"Clock tree census of {arguments.odb} at {arguments.corner}"
 say("")
 
 # CELL COUNTS
-# Hold buffers are counted by the names that repair_timing gives them (hold*), the tree's cells
-# by the tree builder's (clkbuf*, delaybuf*, clkload*).
+# Hold buffers are counted by the names that repair_timing gives them (holdN), at the top and
+# inside the units, the tree's cells by the tree builder's (clkbuf*, delaybuf*, clkload*).
 counts = {"hold": 0, "clkbuf": 0, "delaybuf": 0, "clkload": 0}
+hold_top = 0
 for inst in block.getInsts():
-    for prefix in counts:
-        if inst.getName().startswith(prefix):
+    name = inst.getName()
+    if re.search(r"(^|/)hold\d", name):
+        counts["hold"] += 1
+        hold_top += not "/" in name
+    for prefix in ("clkbuf", "delaybuf", "clkload"):
+        if name.startswith(prefix):
             counts[prefix] += 1
-say("Cells: " + ", ".join(f"{prefix}* {count}" for prefix, count in counts.items()))
+say(f"Cells: hold buffers {counts['hold']} ({hold_top} named at the top), "
+    + ", ".join(f"{prefix}* {counts[prefix]}" for prefix in ("clkbuf", "delaybuf", "clkload")))
 say("")
 
 # GATES IN SERIES

@@ -136,6 +136,17 @@ def chains_mixing_clocks(db, block):
     stitch(block, True)
 
 
+def chain_ends_swapped(db, block):
+    """Chains 0 and 1 end on each other's scan_out port."""
+    stitch(block, False)
+    first, second = block.findBTerm("scan_out[0]"), block.findBTerm("scan_out[1]")
+    first_net, second_net = first.getNet(), second.getNet()
+    first.disconnect()
+    second.disconnect()
+    first.connect(second_net)
+    second.connect(first_net)
+
+
 FAULTS = [
     ("macro_lowered", "macros", macro_lowered),
     ("macro_flipped", "macros", macro_flipped),
@@ -148,6 +159,7 @@ FAULTS = [
     ("plain_flop_added", "scan flops", plain_flop_added),
     ("outline_widened", "outline", outline_widened),
     ("chains_mixing_clocks", "scan chains", chains_mixing_clocks),
+    ("chain_ends_swapped", "scan chains", chain_ends_swapped),
     ("config_routes_m9", "routing", None),
 ]
 CONTROLS = [("chains_stitched", "scan chains", chains_stitched)]

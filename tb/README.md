@@ -8,29 +8,30 @@ eleven runs listed at its top, which are also the plusargs of
 
 ## Surviving mutants
 
-We reran the sign-off mutant check (`signoff run signoff/cnb.toml --only
-lock,design,bench,coverage,mutants -j 4`) on the release 1.2 RTL at
-commit `da171ec`. It catches 26 of 30 drawn mutants (2 more proved
-equivalent by the tool) and 17 of 20 in control logic, so both bars
-pass. Seven survive, because the tool judges them only with the sign-off
+The whole sign-off run of run 16 (a clean checkout of `8587568`, RTL of
+`8bebd47` with one gate level) passes the mutant check, and six drawn
+mutants survive, because the tool judges them only with the sign-off
 bench and its own equivalence check, which does not settle them. None
 was removed by changing the design. Each is seen by a test or a proof of
-our own.
+our own. The draw numbers are the tool's for that run, and they moved
+with the RTL against the earlier draw at `da171ec`.
 
 | Draw | Mutant | Seen by | Make target |
 |---|---|---|---|
-| 11 | `cnb_cov_store.sv:35`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
-| 18 | `cnb_clock_gate.sv:9`, lane 0 gate test enable stuck at 1 | clock gate test | `make clock-gate` |
+| 6 | `cnb_rsqrt.sv:193`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
+| 12 | `cnb_cov_store.sv:35`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
 | 21 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
-| 29 | `cnb_rsqrt.sv:183`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
-| 94 | `cnb_sequencer.sv:580`, reset value of the beat counter bit 0 inverted | SymbiYosys miter `tests/formal/run_beat_reset_proof.sh` | `make formal` |
-| 95 | `cnb.sv:183`, sequencer busy stuck at 1 in the lane gate enable | clock gate test | `make clock-gate` |
-| 105 | `cnb_sequencer.sv:770`, `accept` stuck at 1 in the scale pass, in the next-state logic of `state` only | SymbiYosys proof `tests/formal/run_scale_proof.sh` | `make formal` |
+| 96 | `cnb_sequencer.sv:580`, reset value of the beat counter bit 0 inverted | SymbiYosys miter `tests/formal/run_beat_reset_proof.sh` | `make formal` |
+| 97 | `cnb.sv:181`, sequencer busy stuck at 1 in the lane clock enable | clock gate test (its `lane_enable_busy` fault plants the same change) | `make clock-gate` |
+| 106 | `cnb_sequencer.sv:770`, `accept` stuck at 1 in the scale pass, in the next-state logic of `state` only | SymbiYosys proof `tests/formal/run_scale_proof.sh` | `make formal` |
 
-Mutants 21, 94 and 105 change no result. Of the other four, 29 shows at
-the normalizer's output and 11, 18 and 95 only in power.
-The covariance capture mutant of release 1.1 (`cnb_cov_store.sv:54`) is
-no longer drawn, and its proof stays in `make formal`.
+Mutants 21, 96 and 106 change no result. Of the other three, 6 shows at
+the normalizer's output and 12 and 97 only in power. The lane gate test
+enable mutant of the earlier draw (`cnb_clock_gate.sv:9`) was not drawn
+this time, and the clock gate test's `lane0_test_enable` fault still
+plants it. The covariance capture mutant of release 1.1
+(`cnb_cov_store.sv:54`) is no longer drawn, and its proof stays in
+`make formal`.
 
 All three targets are part of `make test`. At commit `1317fa5` we
 measured `make clock-gate` at 218 s, `make formal` at 232 s with its
