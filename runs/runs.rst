@@ -154,3 +154,13 @@ Runs
      - not run
      - 9,095 without, 9,019 with
      - ``r15_lane_regions_cts.rst``
+   * - 16
+     - ``8587568``, ECO by ``eco.tcl`` of ``53371b0``
+     - Clean checkout to GDS with one gate level and the new clock tree, hold ECO, whole sign-off run with ``--record`` (FAIL only on emptied pending rows and the first record)
+     - +11.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 9,125
+     - ``r16_clock_tree.rst``

@@ -10,73 +10,96 @@ accumulator, a seed-table normalizer and a sequencer work on seven
 256x128 SRAMs, behind two AXI4-Stream inputs, one AXI4-Stream output
 and a register ring on `ring_clk`.
 
-![Floorplan of the release 1.2 routed layout (run 13, before the hold ECO): the seven SRAMs in a row on the north edge, the four lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan.png)
+![Floorplan of the release 1.2 ECO layout (run 16): the seven SRAMs in a row on the north edge, the four lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan.png)
 
-**Release 1.2 is in progress and not signed off.** It takes the same
-function, clock, constraints and floorplan structure to fewer cells and
-less power: 69,070 synthesized cells against 85,576, on a smaller
-outline. The RTL is frozen at commit `2156d88`, and the outline and
-flow settings at `2043d34`. The first full pass on the new outline
-(run 13) is recorded in `runs/r13_first_pass.rst`. It built a clean checkout of `2043d34` to GDS; its hold ECO stopped in detailed routing (DRT-1231, now handled in `flow/eco.tcl` at `f746d7f` but not yet run), so the whole sign-off run was made on the routed layout before the ECO. It gave `SIGNOFF FAIL`: 25 checks passed, and hold at FF (-2.0 ps without the ECO), port skew, clock pin slew, one slew limit, the die area goal, the frozen check and the record failed. What it leaves open is in `signoff/pending`
-and below.
+**Release 1.2 is not yet signed off by a release run.** It takes the
+same function, clock, constraints and floorplan structure to fewer
+cells and less power: 67,840 synthesized cells against 85,576, on a
+smaller outline. Run 16, a clean checkout of `8587568` built to its
+hold ECO layout, had every check of the whole sign-off run pass except
+the pending rows it emptied and the first record of release 1.2's
+figures, which it wrote (`runs/r16_clock_tree.rst`). Those rows are
+removed and the record is committed at `96778f4`. The release run of a
+clean checkout of `96778f4` with `make signoff SIGNOFF_ARGS=--release`
+(run 17) is not finished at this commit, so nothing of 1.2 is released
+yet.
 
 Released and buildable from their own commits:
 - Release 1.1, tag `v1.1`, commit `26fe1d7`: signed off by run 09 (a
   clean checkout of `187868d`, views from `fc773c6`), `SIGNOFF PASS`.
 - Release 1.0, tag `v1.0`, commit `1b57841`: signed off by run 08.
 
-Changes in 1.2, decided from the census of release 1.1 (run 10):
+Changes in 1.2, decided from the census of release 1.1 (run 10) and
+from the tree of the first full pass (run 13):
 - Register groups that load under an enable are clocked through a gate
   of their own instead of a hold multiplexer on every bit (58 gates
-  against 6; specification, "Clock gating"). The crossing registers,
-  the output FIFO's head and its control stay on multiplexers.
+  against 6; specification, "Clock gating"). No register has two gates
+  in series: each unit's own gate clocks only the registers that load
+  on every enabled edge, and the unit enable is ANDed into each group
+  gate's load term (`8bebd47`). The crossing registers, the output
+  FIFO's head and its control stay on multiplexers.
 - The output FIFO has 4 entries instead of 16, derived from the credit
   round trip, with one parameter for its depth and credits.
 - The normalizer makes both Newton products on one multiplier.
 - Eight units with setup slack are mapped by ABC's area mapper (run 12).
 - The outline is derived again at 54% from the freeze synthesis: die
   217.026 x 169.320 um against 229.446 x 177.960 um.
+- Clock tree: branch buffers are legalized where the tree puts them,
+  the scan chains are reordered leaf by leaf after the tree, and each
+  memory's leaf buffer sits beside its clock pin (run 16). Slew is
+  repaired with a 20% margin.
+- Every flow stage is redone by the content of the committed files it
+  reads, not their dates (run 14).
 - Own checks added: the clock gate test over all 58 gates and the
   memory enables, crossing reset tests of the status and configuration
   transfers (`make crossing-reset`), a proof for the norm lead register,
-  and a planted normalizer tree fault in the unit benches.
-- Weighed and not taken: a placement region for each lane (4% more
-  wire, run 11), resolving the multiplier's carry-save rows before the
-  stage register (70.9 ps of slack there in 1.1), and power recovery
-  after routing (standard cell leakage is 0.09 mW of 78.1 mW at TT).
+  a planted normalizer tree fault in the unit benches, and the clock
+  tree census (`make clock-census`).
+- Weighed and not taken: a placement region for each lane (run 11 at
+  placement, run 15 at the clock tree, where it lowered latency, skew,
+  clock pin slew and hold buffers for 5.5% more wire; not routed yet),
+  resolving the multiplier's carry-save rows before the stage register
+  (70.9 ps of slack there in 1.1), and power recovery after routing
+  (standard cell leakage is 0.09 mW of 78.1 mW at TT).
 
 ## Targets and results
 
-Release 1.2's figures come from run 13: the sign-off report of a clean
-checkout of `2043d34` (the sign-off run on its routed layout before the
-ECO, in the same checkout at `1f2d668`), the bench run
-`workload` inside it, and the own checks run on the same layout.
-Release 1.1's come from run 09 and stand as 1.1's. Records are in
-`runs/`.
+Release 1.2's figures come from run 16: the whole sign-off run of a
+clean checkout of `8587568` on its ECO layout (ECO by `flow/eco.tcl` of
+`53371b0`), the bench run `workload` inside it, and the own checks run
+on the same layout. Release 1.1's come from run 09 and stand as 1.1's.
+Records are in `runs/`.
 
-| Target | Required | 1.2, run 13 | 1.1, run 09 | Source | 1.2 status |
+| Target | Required | 1.2, run 16 | 1.1, run 09 | Source | 1.2 status |
 |---|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +22.9 ps | +24.9 ps | sign-off `slack` | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | -2.0 ps (FF, before the hold ECO), +18.7 ps (SS) | +10.1 ps (FF), +19.8 ps (SS) | sign-off `slack` | open (pending; the ECO did not complete) |
-| shift mode, both clocks 10 ns | slack >= 0 | setup +5.69 ns, hold -2.0 ps (FF, no ECO) | setup +5.67 ns, hold +10.1 ps | sign-off `slack` | setup met, hold open |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +11.1 ps (`out_tready` into the FIFO head) | +24.9 ps | sign-off `slack` | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF), +21.4 ps (SS) | +10.1 ps (FF), +19.8 ps (SS) | sign-off `slack` | met |
+| shift mode, both clocks 10 ns | slack >= 0 | setup +5.68 ns, hold +9.7 ps | setup +5.67 ns, hold +10.1 ps | sign-off `slack` | met |
 | Projection, one beam at 4 lanes | <= 160 cycles | 143 | 143 | sign-off goal, bench `workload` | met |
 | One subspace iteration at 4 lanes | <= 5,600 cycles | 5,152 | 5,152 | sign-off goal, bench `workload` | met |
 | Coefficient turnaround | <= 9 cycles | 8 in each of the 11 bench runs; the planted fault reads 10 and fails | 8 in each of the 11 bench runs | `make turnaround`, RTL assertion | met |
-| Accumulator | single cycle, no exception | slack +412.9 ps at SS, plain max path | slack +411.7 ps at SS, plain max path | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
-| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 53.6 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.9 ps (limit 47.1) | sign-off `skew`, `sdc` | open (pending) |
-| Clock pin slew | <= 60 ps at TT | 97.6 ps on 9 lane 3 pins | 41.9 ps | sign-off `clocks` | open (pending) |
-| SLVT share | <= 28% of cells | 0.5% (389 of 78,799) | 0.2% | `check_floorplan.py` on the final layout | met |
-| Starting utilization | 54% | 54.00% | 54.00% | `check_floorplan.py` | met |
-| Outline | rectangle about 1.3:1, fixed at RTL freeze | die 217.026 x 169.320 um, 36,746.8 um2; core 214.866 x 167.160 um (1.285) | die 229.446 x 177.960 um | `flow/floorplan.py`, sign-off goal `die_area_um2` | set at the 1.2 freeze; the locked goal still carries 1.1's outline (pending) |
+| Accumulator | single cycle, no exception | slack +393.1 ps at SS, plain max path | slack +411.7 ps at SS, plain max path | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
+| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 34.4 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.9 ps (limit 47.1) | sign-off `clocks`, `sdc` | met |
+| Clock pin slew | <= 60 ps at TT | 47.2 ps | 41.9 ps | sign-off `clocks` | met |
+| SLVT share | <= 28% of cells | 0.6% (430 of 72,864) | 0.2% | `check_floorplan.py` on the final layout | met |
+| Starting utilization | 54% | 53.66% (the 1.2 outline with the netlist of `8bebd47`) | 54.00% | `check_floorplan.py` | met |
+| Outline | rectangle about 1.3:1, fixed at RTL freeze | die 217.026 x 169.320 um, 36,746.8 um2; core 214.866 x 167.160 um (1.285) | die 229.446 x 177.960 um | `flow/floorplan.py`, sign-off goal `die_area_um2` | met |
 | Keep-out | 40 x 40 um at the southeast corner, no cells, rows or M1-M4 | clean after routing | clean | `check_floorplan.py` | met |
 | Pin edges and layers | streams in west, out east, ring and clocks north; signals M1-M7, power M8-M9 | as required | as required | `check_floorplan.py` | met |
-| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.59% at 67.2 mW | 1.61% at 78.1 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
-| Power, workload at TT | (no target) | 67.2 mW (standard cells 25.2 mW against 36.2) | 78.1 mW | sign-off `power` | estimate (typical-only SRAM views) |
+| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.38% at 66.4 mW | 1.61% at 78.1 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
+| Power, workload at TT | (no target) | 66.4 mW (standard cells 24.4 mW against 36.2, clock 5.3 against 10.0) | 78.1 mW | sign-off `power` | estimate (typical-only SRAM views) |
 | Scan | full scan, 16 + 1 chains | 17 chains (362 flip-flops each on core_clk, 251 on ring_clk), 6,043 of 6,047 flip-flops; flush passes | 17 chains, flush passes | `tests/scan/run_scan_flush.sh` | met |
-| Size | about 50,000 placed cells (estimate) | 69,070 synthesized, 78,799 placed | 85,576 synthesized, 90,328 placed | sign-off `size`, specification "Size" | estimate corrected to the measured size |
+| Size | about 50,000 placed cells (estimate) | 67,840 synthesized, 72,864 placed | 85,576 synthesized, 90,328 placed | sign-off `size`, specification "Size" | estimate corrected to the measured size |
+
+The clock tree of run 16 against run 13 (release 1.2's first full pass)
+and release 1.1, from the sign-off runs: latency at the registers
+357.6 ps (471, 301), skew 105.7 ps (109, 65), 3,384 hold buffers in
+all, 1,820 of them named at the top (run 13: 8,044 and 6,075; 1.1:
+3,029 at the top). The causes and the fixes are in
+`runs/r16_clock_tree.rst`.
 
 The requirements estimate about 50,000 placed cells. Release 1.2 is
-still larger at four lanes. Each lane is about 12,900 cells, most of it
+still larger at four lanes. Each lane is about 12,600 cells, most of it
 the complex multiplier, whose carry-save stage registers placed timing
 needs and whose delay mapping sets the clock. The rest of the block is
 near its first estimate (specification, "Size"). Three lanes need a
@@ -99,70 +122,80 @@ Closed for 1.2:
   and the changes decided from it, each measured at synthesis or
   placement (runs 11 and 12, specification "Size").
 - Specification sections changed before the RTL (clock gating, output
-  FIFO depth, normalizer schedule, lane multiplier, size, floorplan) and
-  their review, with every fault and the test or run that covers it
-  (`doc/design_review.rst`, release 1.2 table).
-- RTL frozen at `2156d88`. The locked bench passes its 11 runs on the
-  RTL: projection 143 cycles, iteration 5,152, turnaround 8.
+  FIFO depth, normalizer schedule, lane multiplier, size, floorplan,
+  clock tree, scan order) and their review, with every fault and the
+  test or run that covers it (`doc/design_review.rst`, release 1.2
+  table, one id for each finding).
+- RTL frozen again at `8bebd47` for one gate level. The locked bench
+  passes its 11 runs on the RTL: projection 143 cycles, iteration
+  5,152, turnaround 8.
 - Own checks on the new RTL: unit benches, the four proofs with their
   controls (`make formal`), the clock gate test over all 58 gates and
   the seven memory enables with thirteen planted faults
   (`make clock-gate`), the crossing reset tests with three planted
   faults (`make crossing-reset`), the four-state reset simulation and
-  the turnaround monitor. Seven sign-off survivors, each seen by one of
+  the turnaround monitor. Six sign-off survivors, each seen by one of
   them (`tb/README.md`).
-- Outline set at 54% from the freeze synthesis by the same scripts.
-- Run 13, the first full pass from a clean checkout on the new outline:
-  synthesis, floorplan, placement, clock tree, routing with no violation, GDS, the whole sign-off run on the routed layout before the ECO (25 checks passed, among them bench on RTL and netlists, coverage, mutants, equivalence, crossings, DRC, LVS, IR and power), and the own checks on that layout (floorplan and scan targets, scan flush of all 17 chains, four-state reset, accumulator report, turnaround monitor).
-- CI passes at `ceb3ac6` in 799 s on a clean clone, with the four proofs, the clock gate and crossing tests and the flow through global placement.
+- The tree's causes found and fixed (run 16): gates in series, branch
+  buffers moved into one channel, scan order across leaves, memory
+  buffers far from their pins.
+- Run 16, a clean checkout to GDS, the hold ECO and the whole sign-off
+  run: 26 checks passed, and the only failures were the pending rows
+  it emptied and the first record. Own checks on that layout: floorplan
+  and scan targets, scan flush of all 17 chains, four-state reset,
+  accumulator report, turnaround monitor.
+- `make signoff` now runs every own check on the signed-off layout,
+  the clock gate and crossing reset tests and the views with their
+  check among them.
+- Stage keys: a change to `flow/synth.tcl` alone redoes synthesis and
+  every later stage (run 14).
+- Lane count decided with figures (specification, "Three lanes").
+- CI passes at `63db8e0` in 897 s on a clean clone.
 
 Open, and written down:
-- The hold ECO stopped in detailed routing with DRT-1231 on two scan
-  inputs whose nets it had not touched. `flow/eco.tcl` now reroutes
-  such nets and tries again, but that has not been run, and no sign-off
-  run has seen an ECO layout of 1.2. Hold at FF is -2.0 ps on 3
-  endpoints without it.
-- Port skew (53.6 ps against 47.05), clock pin slew at TT (97.6 ps on 9
-  lane 3 pins against 60) and slew at FF (0.3237 ns on 8 output FIFO
-  pins against 0.32) fail on this layout. Each is in `signoff/pending`
-  with its figure.
-- `runs/signoff.csv` holds release 1.1's figures, so `record` fails
-  until a 1.2 run that signs off is recorded.
-- The die area goal of the locked limits still holds release 1.1's
-  outline, so `cnb:goals:die_area_um2` stays in `signoff/pending` until
-  the limits take the 1.2 outline.
-- The clock tree's latency at the registers rose with the gates in
-  series, and hold repair after the tree inserted more buffers than in
-  1.1 (run 13). The tree settings were not changed for this pass.
-- The views of 1.2 have been built only on run 13's layout before the
-  ECO, in its place, to try the views flow on the new outline (both
-  modes and corners, the port arcs and the eight planted faults passed).
-  `doc/integration.rst` quotes those figures as run 13's. The release
-  run builds the views of its own ECO layout.
+- The release run (run 17, a clean checkout of `96778f4` with
+  `SIGNOFF_ARGS=--release`) is not finished at this commit. No 1.2
+  release is named until it gives `SIGNOFF PASS` and every own check
+  passes.
+- The views of 1.2 were built only on run 13's layout before its ECO,
+  to try the views flow on the new outline. `doc/integration.rst`
+  quotes those figures as run 13's. The release run builds the views of
+  its own ECO layout. Run 16 did not build views.
+- The skew across all registers is still 105.7 ps against 65 in 1.1.
+  It sits inside the lanes, two of which are placed in two groups.
+  Lane regions reduce it at the clock tree (run 15) but have not been
+  routed.
+- The first hold ECO of run 16 was stopped after three router passes
+  at 396 violations. The ECO that followed also frees the nets of the
+  cells beside each new cell and cleared at its fourth pass. Whether
+  that was needed is not known.
 - Power and IR drop rest on the memories' typical-only views, so they
   are estimates.
 - The covariance hold proof has a shallow control, refuted before any
-  read. The sign-off tool still counts seven survivors that only own
+  read. The sign-off tool still counts six survivors that only own
   checks see.
 - `scan_mode` is read by no logic of this block. It stays in the
   interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
 
 ## RTL freeze
 
-Release 1.2's RTL is frozen at commit `2156d88` (the last change to
-`rtl/`), and its flow settings at `2043d34`. The outline that gives 54%
-starting utilization by the specification's definition, from the
-synthesis of that commit, beside release 1.1's (frozen at `df8e1b5`):
+Release 1.2's RTL was frozen at commit `2156d88` and its outline set
+from that synthesis at `2043d34`. Run 13 found the clock gates in
+series, and the RTL was frozen again at `8bebd47` (one gate level,
+nothing else changed). The outline stays the one set at the first
+freeze: `flow/floorplan.py` places every later netlist on it and
+reports the outline its own synthesis would give. Beside release 1.1's
+(frozen at `df8e1b5`):
 
-| Quantity | 1.2 | 1.1 |
-|---|---|---|
-| Synthesized standard cells | 69,070, 8,305 um2 | 85,576, 10,357 um2 |
-| With every flip-flop as its scan flip-flop | 8,746 um2 (6,049 scan flip-flops) | 10,927 um2 |
-| Macros | 7 x fakeram_256x128, 9,831 um2 | the same |
-| Core | 214.866 x 167.160 um, 35,917 um2 (1.285:1) | 227.286 x 175.800 um, 39,957 um2 (1.29:1) |
-| Die | 217.026 x 169.320 um | 229.446 x 177.960 um |
-| Keep-out inside the core | 1,515 um2 (40 x 40 um at the die's southeast corner) | the same |
-| Starting utilization | 54.00% | 54.00% |
+| Quantity | 1.2 at `2156d88` | 1.2 at `8bebd47` | 1.1 |
+|---|---|---|---|
+| Synthesized standard cells | 69,070, 8,305 um2 | 67,840, 8,189 um2 | 85,576, 10,357 um2 |
+| With every flip-flop as its scan flip-flop | 8,746 um2 (6,049 scan flip-flops) | 8,630 um2 (6,049) | 10,927 um2 |
+| Macros | 7 x fakeram_256x128, 9,831 um2 | the same | the same |
+| Core | 214.866 x 167.160 um, 35,917 um2 (1.285:1) | the same (fixed) | 227.286 x 175.800 um, 39,957 um2 (1.29:1) |
+| Die | 217.026 x 169.320 um | the same (fixed) | 229.446 x 177.960 um |
+| Keep-out inside the core | 1,515 um2 (40 x 40 um at the die's southeast corner) | the same | the same |
+| Starting utilization | 54.00% | 53.66% | 54.00% |
 
 ## Running
 
@@ -184,5 +217,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make formal`, `clock-gate` | The four proofs with their controls; the clock gate test with its memory macro check and its thirteen planted faults |
 | `make placed-image`, `routed-image`, `floorplan-image` | Layout pictures into `build/flow/`; the floorplan picture takes `FLOORPLAN_ODB`, by default the ECO layout |
 | `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
+| `make clock-census`, `clock-census-final`, `cts-trial` | Latency by gate depth, gates against their groups, port register branches, memories against their read captures and hold buffers, at the clock tree and on the signed-off layout; a trial of the tree on the placed database with extra tree builder arguments (`CTS_TRIAL_ARGS`), judged by the hold shortfall before repair |
 
 `build/` is not part of the repository. Logs and databases stay there.
