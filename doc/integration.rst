@@ -6,7 +6,7 @@ macro once. Ports, registers and behaviour are in the interface
 document, and the arithmetic, pipeline and floorplan in the
 specification.
 
-They describe release 1.2, which is not signed off yet. Its outline is
+They describe release 1.2 (commit ``96778f4``, signed off by run 17). Run 17 built and checked its views (every port arc of both modes and corners). The figures below were not yet brought to run 17 and still name run 13, whose layout was a trial before the one-level clock gates; run 17's sign-off gives a mean arrival at SS of 357.6 ps on ``core_clk`` and 102.5 ps on ``ring_clk``, 66.4 mW and 1.38% IR drop. Its outline is
 fixed at the freeze. Every other figure names the run it comes from:
 
 - Run 13 is the whole sign-off run on run 13's routed layout before the

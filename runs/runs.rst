@@ -164,3 +164,13 @@ Runs
      - 0
      - 9,125
      - ``r16_clock_tree.rst``
+   * - 17
+     - ``96778f4`` (release 1.2, tag ``v1.2``)
+     - Release run from an empty build folder: ``SIGNOFF PASS`` with ``--release``, every own check passed
+     - +11.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 9,125
+     - ``r17_release.rst``

@@ -12,19 +12,24 @@ and a register ring on `ring_clk`.
 
 ![Floorplan of the release 1.2 ECO layout (run 16): the seven SRAMs in a row on the north edge, the four lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan.png)
 
-**Release 1.2 is not yet signed off by a release run.** It takes the
-same function, clock, constraints and floorplan structure to fewer
-cells and less power: 67,840 synthesized cells against 85,576, on a
-smaller outline. Run 16, a clean checkout of `8587568` built to its
-hold ECO layout, had every check of the whole sign-off run pass except
-the pending rows it emptied and the first record of release 1.2's
-figures, which it wrote (`runs/r16_clock_tree.rst`). Those rows are
-removed and the record is committed at `96778f4`. The release run of a
-clean checkout of `96778f4` with `make signoff SIGNOFF_ARGS=--release`
-(run 17) is not finished at this commit, so nothing of 1.2 is released
-yet.
+**Release 1.2 is signed off.** Release 1.2 is commit `96778f4` (tag
+`v1.2`): run 17, a clean checkout of that commit built from an empty
+`build/` with `make signoff SIGNOFF_ARGS=--release`, gave
+`SIGNOFF PASS cnb: 31 passed; not applicable: antenna, rebuilt, levels`
+with the release bars, and every own check passed on its layout:
+floorplan and scan targets, scan flush of all 17 chains, four-state
+reset, accumulator report, turnaround monitor, clock gate test, crossing
+reset tests, and the views with views-check (4,264 port arcs of both
+modes and corners, every planted fault refused,
+`runs/excerpts/views_arcs.txt`). Run 17's sign-off figures equal run
+16's in every entry of the report, so the figures below, named run 16,
+are also run 17's (`runs/r17_release.rst`). It takes the same function,
+clock, constraints and floorplan structure to fewer cells and less
+power: 67,840 synthesized cells against 85,576, on a smaller outline.
 
 Released and buildable from their own commits:
+- Release 1.2, tag `v1.2`, commit `96778f4`: signed off by run 17,
+  `SIGNOFF PASS` with `--release`.
 - Release 1.1, tag `v1.1`, commit `26fe1d7`: signed off by run 09 (a
   clean checkout of `187868d`, views from `fc773c6`), `SIGNOFF PASS`.
 - Release 1.0, tag `v1.0`, commit `1b57841`: signed off by run 08.
@@ -150,17 +155,21 @@ Closed for 1.2:
 - Stage keys: a change to `flow/synth.tcl` alone redoes synthesis and
   every later stage (run 14).
 - Lane count decided with figures (specification, "Three lanes").
-- CI passes at `63db8e0` in 897 s on a clean clone.
+- Run 17, the release run of `96778f4`: `SIGNOFF PASS` with `--release`, every own check passing.
 
 Open, and written down:
-- The release run (run 17, a clean checkout of `96778f4` with
-  `SIGNOFF_ARGS=--release`) is not finished at this commit. No 1.2
-  release is named until it gives `SIGNOFF PASS` and every own check
-  passes.
-- The views of 1.2 were built only on run 13's layout before its ECO,
-  to try the views flow on the new outline. `doc/integration.rst`
-  quotes those figures as run 13's. The release run builds the views of
-  its own ECO layout. Run 16 did not build views.
+- `doc/integration.rst` still quotes run 13's figures from the trial
+  views on run 13's layout before its ECO (pin positions, power, hold
+  margins at the ports, clock latency, reference registers). Run 17
+  built and checked the release views, but those figures were not yet
+  copied into the notes. Run 17's own: mean arrival at SS 357.6 ps on
+  `core_clk` and 102.5 ps on `ring_clk`, 66.4 mW, IR drop 1.38%.
+- CI on a clean clone of `b08a3c8` failed once, while the release run
+  shared the machine: the norm_lead proof's control timed out
+  (`FORMAL FAIL ... status TIMEOUT`), which counts as a failure. A
+  second CI run on a clean clone, on an idle machine, was started and
+  its result is not recorded at this commit. CI passed at `63db8e0`
+  in 897 s.
 - The skew across all registers is still 105.7 ps against 65 in 1.1.
   It sits inside the lanes, two of which are placed in two groups.
   Lane regions reduce it at the clock tree (run 15) but have not been
