@@ -156,6 +156,7 @@ Closed for 1.2:
   every later stage (run 14).
 - Lane count decided with figures (specification, "Three lanes").
 - Run 17, the release run of `96778f4`: `SIGNOFF PASS` with `--release`, every own check passing.
+- CI passes at `b08a3c8` in 735 s on a clean clone on an idle machine. An earlier clean-clone run of the same commit, beside the release run, failed when the norm_lead proof's control timed out, which counts as a failure.
 
 Open, and written down:
 - `doc/integration.rst` still quotes run 13's figures from the trial
@@ -164,12 +165,6 @@ Open, and written down:
   built and checked the release views, but those figures were not yet
   copied into the notes. Run 17's own: mean arrival at SS 357.6 ps on
   `core_clk` and 102.5 ps on `ring_clk`, 66.4 mW, IR drop 1.38%.
-- CI on a clean clone of `b08a3c8` failed once, while the release run
-  shared the machine: the norm_lead proof's control timed out
-  (`FORMAL FAIL ... status TIMEOUT`), which counts as a failure. A
-  second CI run on a clean clone, on an idle machine, was started and
-  its result is not recorded at this commit. CI passed at `63db8e0`
-  in 897 s.
 - The skew across all registers is still 105.7 ps against 65 in 1.1.
   It sits inside the lanes, two of which are placed in two groups.
   Lane regions reduce it at the clock tree (run 15) but have not been
