@@ -46,14 +46,14 @@ clock-gate:
 crossing-reset:
 	bash tests/crossing/run_crossing.sh
 
-# The bench runs with a turnaround monitor bound in, then the planted two-stage coefficient
+# The bench runs with a turnaround monitor bound in, then the planted one-stage coefficient
 # delay, which the monitor must report.
 .PHONY: turnaround
 turnaround:
 	bash tests/turnaround/run_turnaround.sh
 	bash tests/turnaround/run_turnaround.sh --patch tests/faults/coefficient_stage.patch \
 	  > build/turnaround/fault.txt 2>&1; status=$$?; cat build/turnaround/fault.txt; \
-	  test $$status -ne 0 && grep -q "coefficient turnaround 10 cycles, limit 9" build/turnaround/fault.txt
+	  test $$status -ne 0 && grep -q "Gram-Schmidt coefficient turnaround 10 cycles, limit 9" build/turnaround/fault.txt
 	@echo "turnaround monitor fires on the planted fault"
 
 # FLOW

@@ -243,12 +243,22 @@ Operand sources:
   shifted left 15 bits at stage 5. Scaling uses a base of zero and adds
   the product instead of subtracting it.
 
-Coefficient turnaround. From the edge on which the memory samples
-the address of a vector's last beat (edge 0) to the edge on which its
-rounded coefficient is registered at the lanes' update multipliers
-(edge 8) there are 8 cycles. The requirement is at most 9, so one
-stage is spare and may be spent only where placed timing asks for it.
-An RTL assertion checks the bound in every simulation.
+Coefficient turnaround. The turnaround is counted from the edge on
+which the memory samples the address of the first read of the last
+word of the vector whose coefficient is formed (edge 0) to the edge on
+which the rounded coefficient is registered at the lanes' update
+multipliers. That vector is the weight vector in a projection and
+``v_j`` in Gram-Schmidt. The finished basis vector that it is
+projected on (``q_k`` or ``q_i``) is not written in that phase and may
+be read earlier. A projection coefficient reads both words in one
+operation and arrives at edge 8. A Gram-Schmidt pair reads ``v_j``'s
+last beat into the hold register one cycle before ``q_i``'s, so its
+coefficient arrives at edge 9. The requirement is at most 9, so
+Gram-Schmidt has no spare stage. The bench runs measure both kinds
+with the turnaround monitor (``make turnaround``, 8 and 9 cycles in
+every run). The RTL assertion counts from the operation's last issue
+(``q_i``'s read in Gram-Schmidt), so it reads 8 for both kinds and
+bounds only the pipeline behind the issue register.
 
 Normalizer turnaround. The scale path (accumulator, leading-one
 position, seed and its tabulated square, the two products of the Newton

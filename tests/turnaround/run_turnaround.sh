@@ -56,7 +56,7 @@ verilator --binary --timing $assert -Wno-fatal -j 4 --top-module cnb_tb -Mdir "$
 # RUNS
 # Each run's last line is the bench verdict; the monitor prints at the end of simulation.
 errors=0
-printf "%-16s %-10s %-22s %-22s\n" run bench "coefficient max/count" "normalizer max/count"
+printf "%-16s %-8s %-14s %-14s %-14s\n" run bench projection "Gram-Schmidt" normalizer
 for entry in "${runs[@]}"; do
   name=${entry%% *}
   name=${name#+test=}
@@ -65,36 +65,39 @@ for entry in "${runs[@]}"; do
   "$build/obj/cnb_tb" $entry +period_ns=0.941 > "$log" 2>&1 || true
   verdict=FAILED
   grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" && verdict=passed
-  grep -m 3 "^TURNAROUND .* cycles at" "$log" >&2 || true
-  coef=$(sed -n 's/^TURNAROUND coefficient max \([0-9]*\) over \([0-9]*\) vectors$/\1 \2/p' "$log")
+  grep -m 3 "^TURNAROUND .* at [0-9]" "$log" >&2 || true
+  projection=$(sed -n 's/^TURNAROUND projection max \([0-9]*\) over \([0-9]*\) coefficients$/\1 \2/p' "$log")
+  orthogonal=$(sed -n 's/^TURNAROUND orthogonal max \([0-9]*\) over \([0-9]*\) coefficients$/\1 \2/p' "$log")
   scale=$(sed -n 's/^TURNAROUND normalizer max \([0-9]*\) over \([0-9]*\) vectors$/\1 \2/p' "$log")
-  if grep -q "^TURNAROUND coefficient .* cycles at" "$log"; then
-    echo "$name: coefficient turnaround above 9 cycles" >&2
+  if grep -q "^TURNAROUND coefficient loaded without a counted read" "$log"; then
+    echo "$name: a coefficient was loaded with no read of its vector's last word counted" >&2
     errors=$((errors + 1))
   fi
-  if grep -q "^TURNAROUND normalizer .* cycles at" "$log"; then
-    echo "$name: normalizer turnaround above 14 cycles" >&2
-    errors=$((errors + 1))
-  fi
-  if [ -z "$coef" ] || [ -z "$scale" ]; then
+  if [ -z "$projection" ] || [ -z "$orthogonal" ] || [ -z "$scale" ]; then
     echo "$name: monitor summary missing in $log" >&2
     errors=$((errors + 1))
     continue
   fi
-  read -r coef_max coef_count <<< "$coef"
+  read -r projection_max projection_count <<< "$projection"
+  read -r orthogonal_max orthogonal_count <<< "$orthogonal"
   read -r scale_max scale_count <<< "$scale"
-  printf "%-16s %-10s %-22s %-22s\n" "$name" "$verdict" "$coef_max / $coef_count" "$scale_max / $scale_count"
+  printf "%-16s %-8s %-14s %-14s %-14s\n" "$name" "$verdict" "$projection_max / $projection_count" \
+    "$orthogonal_max / $orthogonal_count" "$scale_max / $scale_count"
   [ "$verdict" = passed ] || errors=$((errors + 1))
-  if [ "$coef_max" -gt 9 ]; then
-    echo "$name: coefficient turnaround $coef_max cycles, limit 9" >&2
+  if [ "$projection_max" -gt 9 ]; then
+    echo "$name: projection coefficient turnaround $projection_max cycles, limit 9" >&2
+    errors=$((errors + 1))
+  fi
+  if [ "$orthogonal_max" -gt 9 ]; then
+    echo "$name: Gram-Schmidt coefficient turnaround $orthogonal_max cycles, limit 9" >&2
     errors=$((errors + 1))
   fi
   if [ "$scale_max" -gt 14 ]; then
     echo "$name: normalizer turnaround $scale_max cycles, limit 14" >&2
     errors=$((errors + 1))
   fi
-  if [ "$name" = workload ] && { [ "$coef_count" -eq 0 ] || [ "$scale_count" -eq 0 ]; }; then
-    echo "workload: no turnaround measured" >&2
+  if [ "$name" = workload ] && { [ "$projection_count" -eq 0 ] || [ "$orthogonal_count" -eq 0 ] || [ "$scale_count" -eq 0 ]; }; then
+    echo "workload: no turnaround measured for one kind" >&2
     errors=$((errors + 1))
   fi
 done

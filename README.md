@@ -82,7 +82,7 @@ Records are in `runs/`.
 | shift mode, both clocks 10 ns | slack >= 0 | setup +5.68 ns, hold +9.7 ps | setup +5.67 ns, hold +10.1 ps | sign-off `slack` | met |
 | Projection, one beam at 4 lanes | <= 160 cycles | 143 | 143 | sign-off goal, bench `workload` | met |
 | One subspace iteration at 4 lanes | <= 5,600 cycles | 5,152 | 5,152 | sign-off goal, bench `workload` | met |
-| Coefficient turnaround | <= 9 cycles | 8 in each of the 11 bench runs; the planted fault reads 10 and fails | 8 in each of the 11 bench runs | `make turnaround`, RTL assertion | met |
+| Coefficient turnaround | <= 9 cycles | 8 for projection and 9 for Gram-Schmidt coefficients in every bench run, counted from the first read of the formed vector's last word (the monitor as corrected after run 17, whose monitor counted from the `q_i` read and gave 8); the planted one-stage fault reads 10 and fails | 8 in each of the 11 bench runs, counted from the last operation's read | `make turnaround`, RTL assertion | met |
 | Accumulator | single cycle, no exception | slack +393.1 ps at SS, plain max path | slack +411.7 ps at SS, plain max path | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
 | Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 34.4 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.9 ps (limit 47.1) | sign-off `clocks`, `sdc` | met |
 | Clock pin slew | <= 60 ps at TT | 47.2 ps | 41.9 ps | sign-off `clocks` | met |
@@ -133,7 +133,7 @@ Closed for 1.2:
   table, one id for each finding).
 - RTL frozen again at `8bebd47` for one gate level. The locked bench
   passes its 11 runs on the RTL: projection 143 cycles, iteration
-  5,152, turnaround 8.
+  5,152, turnaround 8 (9 for Gram-Schmidt by the corrected count).
 - Own checks on the new RTL: unit benches, the four proofs with their
   controls (`make formal`), the clock gate test over all 58 gates and
   the seven memory enables with thirteen planted faults
