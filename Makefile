@@ -112,15 +112,21 @@ clock-census-final:
 	done
 
 # The worst paths by class, one timing session per mode and corner of a whole sign-off run.
-# TIMING_SESSIONS names another run's timing folder.
+# TIMING_SESSIONS names another run's timing folder, and TIMING_RUN that run as the excerpts name
+# it. When the run's checkout is gone, TIMING_ROOT names a checkout of the same commit, whose
+# constraint files the sessions read instead.
 .PHONY: timing-record
 TIMING_SESSIONS ?= build/signoff/cnb/timing
+TIMING_ROOT ?=
+TIMING_RUN ?=
+TIMING_ENV = CNB_SESSION_ROOT=$(TIMING_ROOT)
 timing-record:
-	CNB_SESSION=$(TIMING_SESSIONS)/func/SS/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
-	CNB_SESSION=$(TIMING_SESSIONS)/func/FF/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
-	CNB_SESSION=$(TIMING_SESSIONS)/shift/SS/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
-	CNB_SESSION=$(TIMING_SESSIONS)/shift/FF/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
-	$(PYTHON) scripts/timing_excerpt.py build/timing-record runs/excerpts/timing_paths.txt
+	$(TIMING_ENV) CNB_SESSION=$(TIMING_SESSIONS)/func/SS/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	$(TIMING_ENV) CNB_SESSION=$(TIMING_SESSIONS)/func/FF/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	$(TIMING_ENV) CNB_SESSION=$(TIMING_SESSIONS)/shift/SS/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	$(TIMING_ENV) CNB_SESSION=$(TIMING_SESSIONS)/shift/FF/sta.tcl openroad -exit -threads 4 scripts/timing_record.tcl
+	$(PYTHON) scripts/timing_excerpt.py $(if $(TIMING_RUN),--run-name "$(TIMING_RUN)") build/timing-record \
+	  runs/excerpts/timing_paths.txt
 
 # Clock figures of the signed-off layout, in the same run's extraction, at SS and at TT.
 .PHONY: clock-record
@@ -132,7 +138,8 @@ clock-record: timing-record
 	    || exit 1; \
 	done
 	$(PYTHON) scripts/clock_excerpt.py --report SS=build/clock-record/SS.txt --report TT=build/clock-record/TT.txt \
-	  --gates build/timing-record/func_SS.txt --run build/signoff/cnb --out runs/excerpts/clock_tree.txt
+	  --gates build/timing-record/func_SS.txt --run build/signoff/cnb $(if $(TIMING_RUN),--run-name "$(TIMING_RUN)") \
+	  --out runs/excerpts/clock_tree.txt
 
 .PHONY: accumulator-report
 accumulator-report:

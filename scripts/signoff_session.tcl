@@ -14,6 +14,23 @@ if {$settings != 6} {
   error "Found $settings of the 6 session settings in $session."
 }
 
+# A run's checkout may be gone while its build folder stays. CNB_SESSION_ROOT then names a checkout
+# of the same commit, whose constraint files are read in place of the run's.
+if {[info exists ::env(CNB_SESSION_ROOT)] && $::env(CNB_SESSION_ROOT) ne ""} {
+  set root [file normalize $::env(CNB_SESSION_ROOT)]
+  set ::so::sdc [lmap file $::so::sdc {
+    if {[string first $::so::root/ $file] != 0} {
+      error "The session's constraint file $file lies outside its root $::so::root."
+    }
+    set moved $root/[string range $file [string length $::so::root/] end]
+    if {![file exists $moved]} {
+      error "No $moved in place of $file."
+    }
+    set moved
+  }]
+  set ::so::root $root
+}
+
 foreach lib $::so::libs {
   read_liberty $lib
 }
