@@ -25,6 +25,9 @@ for entry in arguments.report:
         text = open(path).read()
     except OSError as error:
         fail(f'cannot read {path}: {error}')
+    unread = re.findall(r'^\[WARNING STA-\d+\] \S+\.spef line \d+, .* not found\.$', text, re.M)
+    if unread:
+        fail(f'{len(unread)} names of the parasitics not found in {path}, the first: {unread[0]}')
     start = text.find('Clock core_clk\n')
     if start < 0:
         fail(f'no latency report in {path}')

@@ -26,7 +26,11 @@ set ::clock_tree_built 1
 read_sdc constraints/cnb_func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CNB_SPEF)]} {
+  # The sign-off extraction writes its own hierarchy divider, and clock nets named after the gate
+  # behind them carry a slash. Read with the database's divider, those nets stay unannotated.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CNB_SPEF)] 1]
   read_spef $::env(CNB_SPEF)
+  sta::set_path_divider /
 } else {
   source flow/parasitics.tcl
   estimate_parasitics -placement
