@@ -46,8 +46,8 @@ for line in open(arguments.gates):
     match = pattern.match(line.strip())
     if match:
         name, at, pins, low, high = match.groups()
-        gates.append(f'{name:34s} {float(at):8.1f} {int(pins):6d} {float(low):8.1f} {float(high):8.1f} '
-                     f'{float(high) - float(low):7.1f}')
+        gates.append((name, f'{float(at):8.1f} {int(pins):6d} {float(low):8.1f} {float(high):8.1f} '
+                            f'{float(high) - float(low):7.1f}'))
 if not gates:
     fail(f'no clock gate lines in {arguments.gates}')
 
@@ -64,5 +64,6 @@ with open(arguments.out, 'w') as handle:
         handle.write(f'\n\nCLOCK REPORT AT {corner}\n\n{body}\n')
     handle.write('\n\nCLOCK GATE BRANCHES\n\nLate rising arrival at each gate\'s clock pin and at the register and '
                  'memory clock pins behind it, func at SS.\n\n')
-    handle.write(f'{"gate":34s} {"gate CLK":>8s} {"pins":>6s} {"min":>8s} {"max":>8s} {"spread":>7s}\n')
-    handle.write('\n'.join(gates) + '\n')
+    width = max(34, *(len(name) for name, _ in gates))
+    handle.write(f'{"gate":{width}s} {"gate CLK":>8s} {"pins":>6s} {"min":>8s} {"max":>8s} {"spread":>7s}\n')
+    handle.write('\n'.join(f'{name:{width}s} {figures}' for name, figures in gates) + '\n')
