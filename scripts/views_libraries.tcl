@@ -21,4 +21,13 @@ proc read_corner_libraries {corner} {
   }
   # The memory has a typical view only, and it serves every corner.
   read_liberty $lib_dir/fakeram_256x128.lib
+
+  # A library of another corner in the session would lend its cells to the link, and the fast
+  # models would take slow delays. The log names what the session holds.
+  set kit [lmap library [get_libs asap7sc7p5t_*] {get_name $library}]
+  set others [lsearch -all -inline -not $kit *_${corner}_*]
+  if {[llength $others]} {
+    error "The $corner session holds libraries of another corner: [join $others {, }]."
+  }
+  puts "Libraries: [llength $kit] of the kit, all at $corner, and fakeram_256x128"
 }

@@ -17,7 +17,7 @@ for step in flat model parent; do
     echo "Error: the $step step of $name failed"
     exit 1
   }
-  grep -h "views_derate_sdf\|annotates\|Drivers without" "$work/$step.log" || true
+  grep -h "^Libraries: \|views_derate_sdf\|annotates\|Drivers without" "$work/$step.log" || true
 done
 
 python3 "$scripts/views_liberty_finish.py" --late "$work/${name}_late.lib" \
