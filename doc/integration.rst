@@ -6,19 +6,15 @@ macro once. Ports, registers and behaviour are in the interface
 document, and the arithmetic, pipeline and floorplan in the
 specification.
 
-They describe release 1.2 (commit ``96778f4``, signed off by run 17). Run 17 built and checked its views (every port arc of both modes and corners). The figures below were not yet brought to run 17 and still name run 13, whose layout was a trial before the one-level clock gates; run 17's sign-off gives a mean arrival at SS of 357.6 ps on ``core_clk`` and 102.5 ps on ``ring_clk``, 66.4 mW and 1.38% IR drop. Its outline is
-fixed at the freeze. Every other figure names the run it comes from:
+They describe release 1.2 (commit ``96778f4``, tag ``v1.2``), signed
+off by run 17. Its outline is fixed at the freeze. Every other figure
+names the run it comes from:
 
-- Run 13 is the whole sign-off run on run 13's routed layout before the
-  hold ECO, which that run could not complete.
-- Run 13 views are ``make views`` and ``make views-check`` on the same
-  layout, put in place of the ECO layout, with the views' timing
-  sessions from a timing run of their own.
-
-The release run builds the ECO layout of the release RTL, whose clock
-gates differ from run 13's, and its own views. It replaces every
-figure below that names run 13. Until then a top must keep using
-release 1.1's views, which these notes describe at tag ``v1.1``.
+- Run 17 is the release run's whole sign-off run on the ECO layout of
+  that commit.
+- Run 17 views are the views that the same ``make signoff`` built from
+  that run's timing sessions and extraction, and checked with
+  ``make views-check``.
 
 Outline and pins
 ----------------
@@ -29,7 +25,8 @@ every track pitch and the row site divide. Placed off that grid, the
 top's router finds no access point on some pins.
 
 The pin edges and layers are fixed by the floorplan. The positions
-along each edge are run 13's, read from the abstract of run 13 views.
+along each edge are run 17's, read from the abstract of run 17 views
+(pin extents).
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +38,10 @@ along each edge are run 13's, read from the abstract of run 13 views.
      - West, 58.1 to 83.2 um from the bottom edge
      - M4
    * - ``out_*`` (131 pins)
-     - East, 125.8 to 153.2 um from the bottom edge, above the keep-out
+     - East, 123.4 to 153.0 um from the bottom edge, above the keep-out
      - M4
    * - Clocks, resets, ring, scan (145 pins)
-     - North, 24.2 to 216.0 um from the west edge
+     - North, 24.5 to 216.0 um from the west edge
      - M5
    * - ``VDD``, ``VSS``
      - 10 straps each across the block, 1.6 um wide, pitch 21.6 um
@@ -77,19 +74,19 @@ straps pass over each memory onto its M4 supply stripes.
      - Run
      - Note
    * - Power of the ``workload`` bench run at TT
-     - 67.2 mW
-     - Run 13
+     - 66.4 mW
+     - Run 17
      - Estimate. The memories have a typical view only, counted at 3 mW
        each
    * - Static IR drop inside the block
-     - 1.59% of the supply (11.1 mV)
-     - Run 13
+     - 1.38% of the supply (9.64 mV)
+     - Run 17
      - Estimate on the same grounds, with the M9 pins as feed points
 
 The static IR-drop limit of 3% of the supply is shared between the
-levels, since their drops add. With run 13's drop, the top must keep
+levels, since their drops add. With run 17's drop, the top must keep
 its drop from the bumps to the block's M9 pins within the remaining
-1.41%.
+1.62%.
 
 Clocks and resets
 -----------------
@@ -147,12 +144,36 @@ reference register and its arrivals (see Views).
      - 40% of the period
 
 The hold ECO is set to leave 10 ps of hold slack at FF on the stream
-inputs. Without it, run 13 views give -2.0 ps on ``cov_tdata[126]``,
--1.8 ps on ``cov_tdata[120]`` and -0.9 ps on ``out_tready`` at FF, the
-three misses that sign-off reports for that layout, and the FF models
-carry them. The outputs keep 39.8 ps (``ring_out_data[23]``), and
-85.2 ps on ``out_*``. Flat timing with the top can read a few ps less,
-so the top should count on no more than the ECO's 10 ps at the inputs.
+inputs. The sign-off sessions of run 17 give these least hold margins
+at the ports at FF, which the FF views carry (both modes alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Hold slack at FF (run 17)
+     - Port
+   * - ``cov_*``, ``wgt_*`` inputs
+     - 15.6 ps
+     - ``wgt_tdata[52]``
+   * - ``out_tready``
+     - 21.6 ps
+     - ``out_tready``
+   * - ``ring_*`` inputs
+     - 16.7 ps
+     - ``ring_in_data[43]``
+   * - ``scan_in``
+     - 12.0 ps
+     - ``scan_in[6]``
+   * - ``out_*`` outputs
+     - 52.9 ps
+     - ``out_tdata[13]``
+   * - ``ring_*`` outputs
+     - 40.1 ps
+     - ``ring_out_data[15]``
+
+Flat timing with the top can read a few ps less, so the top should
+count on no more than the ECO's 10 ps at the inputs.
 
 ``ring_in_node`` must be tied to the block's node number. It is timed
 as a ``ring_clk`` input, so a tie cell serves.
@@ -174,47 +195,47 @@ constraints' driver at the clock port and the derates counted in.
 
    * - Clock
      - Corner
-     - Mean arrival (run 13)
-     - Reference register, early to late (run 13 views)
-     - Clock tree path in the models (run 13 views)
+     - Mean arrival (run 17)
+     - Reference register, early to late (run 17 views)
+     - Clock tree path in the models, rising edge (run 17 views)
    * - ``core_clk``
      - SS
-     - 470.7 ps
-     - 436.8 to 504.7 ps
-     - 387.0 to 559.6 ps
+     - 357.6 ps
+     - 332.2 to 383.0 ps
+     - 293.3 to 449.6 ps
    * - ``core_clk``
      - FF
-     - 278.0 ps
-     - 259.0 to 297.0 ps
-     - 223.8 to 342.1 ps
+     - 214.9 ps
+     - 200.5 to 229.3 ps
+     - 176.6 to 263.5 ps
    * - ``ring_clk``
      - SS
-     - 105.1 ps
-     - 97.0 to 113.2 ps
-     - 95.8 to 116.1 ps
+     - 102.5 ps
+     - 94.5 to 110.6 ps
+     - 93.3 to 111.9 ps
    * - ``ring_clk``
      - FF
-     - 59.5 ps
-     - 55.2 to 63.8 ps
-     - 54.3 to 66.1 ps
+     - 58.4 ps
+     - 54.2 to 62.7 ps
+     - 53.2 to 64.1 ps
 
-Both modes give the same figures. In run 13 views the reference
-registers are ``g_lane[0].u_lane/mantissa[10]`` (SS) and
-``g_lane[0].u_lane/mantissa[12]`` (FF) on ``core_clk``, and
-``u_regs/config_q[0]`` (SS) and ``u_regs/config_send_q[5]`` (FF) on
-``ring_clk``. Sign-off picks them again on every layout, so a top must
-take them from the header of the views it reads.
+Both modes give the same figures. In run 17 views the reference
+registers are ``u_rsqrt/product_carry[13]`` (SS) and
+``g_lane[2].u_lane/sum_im[18]`` (FF) on ``core_clk``, and
+``u_ring_node/in_data_q[37]`` (SS) and ``u_ring_node/ring_out_data[37]``
+(FF) on ``ring_clk``. Sign-off picks them again on every layout, so a
+top must take them from the header of the views it reads.
 
 Test
 ----
 
 - ``scan_en`` selects shift. It must be 0 in functional operation.
 - ``scan_in[15:0]`` and ``scan_out[15:0]`` are 16 chains on
-  ``core_clk``, bit 16 a chain on ``ring_clk``. In run 13's layout the
+  ``core_clk``, bit 16 a chain on ``ring_clk``. In run 17's layout the
   chains hold 362 flip-flops each on ``core_clk`` and 251 on
   ``ring_clk``. Each scan flip-flop inverts, as it has only an
-  inverted output, so a chain of odd length inverts (in run 13 the
-  ``ring_clk`` chain alone).
+  inverted output, so a chain of odd length inverts (in run 17 the
+  ``ring_clk`` chain alone, as its scan flush shows).
 - The reset synchronizers are not scanned. In test they are driven by
   the reset pins, as in operation.
 - ``scan_mode`` is the chip's test mode select. No logic of this block
@@ -293,7 +314,7 @@ them, each under the comment that gives its reason.
 
 A fresh OpenSTA session that reads ``cnb.v``, ``cnb.spef``, the
 corner's libraries and one SDC view gives the sign-off session's slack
-at every port. ``make views-check`` compares the two, and in run 13
+at every port. ``make views-check`` compares the two, and in run 17
 views they agreed within 0.001 ps.
 
 The kit's clock gate cells carry a condition on their ``CLK`` to
@@ -323,8 +344,12 @@ them::
     set_timing_derate -late -cell_delay 1.0 [get_cells u_cnb]
 
 Each corner's models are written in a session that has that corner's
-libraries alone. With several corners loaded, the FF models would take
-the SS clock-to-output delays and hide hold misses at the top.
+libraries alone, and the session stops when it holds a library of
+another corner. With several corners loaded, the FF models would take
+the SS clock-to-output delays and hide hold misses at the top. In run
+17 views every entry of the FF late clock-to-output tables is 49 to
+63% of the SS one, in both modes (``out_tdata[13]`` at 8 fF rises
+292.3 ps after ``core_clk`` at FF against 509.0 ps at SS).
 
 The model writer sets the derates aside, takes clock to output from
 the latest path only, and sees each port as an ideal source. The
@@ -350,24 +375,25 @@ at its driver only. Each arc then takes the difference between the
 flat arrival at the port and the parent's at the pin, for data and
 clock alike, so that the models agree with flat timing under the
 constraints' drivers (``BUFx2_ASAP7_75t_R``) and loads (4 fF, 8 fF on
-``out_*``). In run 13 views these terms reached 65.0 ps on an input
-check and 144.4 ps on a clock-to-output table at SS, and 26.7 and
-80.3 ps at FF. A top with other drivers or loads gets its own driver's
+``out_*``). In run 17 views these terms reached 67.7 ps on an input
+check and 103.5 ps on a clock-to-output table at SS, and 27.9 and
+54.9 ps at FF. A top with other drivers or loads gets its own driver's
 delay into the pin capacitance and the writer's load slope, which the
-check does not cover. One probe on run 13 views, func at SS only,
-with ``BUFx4_ASAP7_75t_R`` drivers and twice the loads in both flat
-timing and the parent, found every port arc within 4.3 ps of optimism
-and 4.4 ps of pessimism, both at ``scan_out[3]`` (4.8 and 5.1 ps on
-release 1.1's layout).
+check does not cover. No probe with other drivers and loads was made
+on run 17 views, so that error is not known for release 1.2. On
+release 1.1's views (run 09), one such probe, func at SS only, with
+``BUFx4_ASAP7_75t_R`` drivers and twice the loads in both flat timing
+and the parent, found every port arc within 4.8 ps of optimism and
+5.1 ps of pessimism.
 
 ``make views-check`` places the models in a parent whose ports carry
 the view's port constraints (clocks, uncertainty, derates, drivers,
 loads and port delays), and compares the slack of every port (setup
 and hold at inputs, late and early at outputs) with flat timing under
 the same view. No arc may be more than 5 ps optimistic, and none may
-be 20 ps or more pessimistic. In run 13 views the 4,264 arcs of both
-modes and corners lay within 0.003 ps of optimism and 1.41 ps of
-pessimism, the most on ``ring_in_node[1]`` setup at SS. The check
+be 20 ps or more pessimistic. In run 17 views the 4,264 arcs of both
+modes and corners lay within 0.03 ps of optimism and 1.39 ps of
+pessimism, the most on ``ring_in_node[2]`` setup at SS. The check
 writes its summary to ``runs/excerpts/views_arcs.txt`` and lists every
 arc in ``build/views-check/views_arcs_ports.txt``. ``scan_en`` and
 ``scan_mode`` are held by case analysis in both modes and have no
