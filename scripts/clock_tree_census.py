@@ -46,7 +46,15 @@ design.evalTclString("set ::clock_tree_built 1")
 design.evalTclString(f"read_sdc {root}/constraints/cnb_func.sdc")
 design.evalTclString("set_propagated_clock [all_clocks]")
 if arguments.spef:
+    # The sign-off extraction has its own hierarchy divider, and clock nets named after the gate
+    # behind them carry a slash, so the SPEF is read with its divider.
+    with open(arguments.spef) as handle:
+        divider = next((line.split()[1] for line in handle if line.startswith("*DIVIDER")), None)
+    if divider is None:
+        sys.exit(f"clock_tree_census.py: no *DIVIDER line in {arguments.spef}")
+    design.evalTclString(f"sta::set_path_divider {divider}")
     design.evalTclString(f"read_spef {arguments.spef}")
+    design.evalTclString("sta::set_path_divider /")
 else:
     # evalTclString does not stop on a Tcl error, so the wire setting is checked after it.
     design.evalTclString(f"source {root}/flow/parasitics.tcl")
