@@ -27,6 +27,15 @@ are also run 17's (`runs/r17_release.rst`). It takes the same function,
 clock, constraints and floorplan structure to fewer cells and less
 power: 67,840 synthesized cells against 85,576, on a smaller outline.
 
+Release 1.2's hand-off notes and records stand at commit `7b1cf91`:
+the integration notes give run 17's figures (pins, power and IR drop,
+hold margins at the ports, reference registers, clock tree paths and
+alignment terms of the models), `runs/excerpts/timing_paths.txt` and
+`runs/excerpts/clock_tree.txt` are run 17's, and the turnaround is
+restated by the corrected count (8 cycles for projection and 9 for
+Gram-Schmidt coefficients, counted from the first read of the formed
+vector's last word).
+
 Released and buildable from their own commits:
 - Release 1.2, tag `v1.2`, commit `96778f4`: signed off by run 17,
   `SIGNOFF PASS` with `--release`.
@@ -159,12 +168,8 @@ Closed for 1.2:
 - CI passes at `b08a3c8` in 735 s on a clean clone on an idle machine. An earlier clean-clone run of the same commit, beside the release run, failed when the norm_lead proof's control timed out, which counts as a failure.
 
 Open, and written down:
-- `doc/integration.rst` still quotes run 13's figures from the trial
-  views on run 13's layout before its ECO (pin positions, power, hold
-  margins at the ports, clock latency, reference registers). Run 17
-  built and checked the release views, but those figures were not yet
-  copied into the notes. Run 17's own: mean arrival at SS 357.6 ps on
-  `core_clk` and 102.5 ps on `ring_clk`, 66.4 mW, IR drop 1.38%.
+- The probe of the hand-off views with other drivers and loads was not
+  made on run 17's views (`doc/integration.rst` quotes release 1.1's).
 - The skew across all registers is still 105.7 ps against 65 in 1.1.
   It sits inside the lanes, two of which are placed in two groups.
   Lane regions reduce it at the clock tree (run 15) but have not been
@@ -215,7 +220,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make eco` | Hold repair on the routed layout with its sign-off extraction, incremental routing, fill and GDS (flow variant `eco`) |
 | `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks on that layout, each run even when one before it fails: floorplan and scan targets, scan flush, four-state reset, accumulator report, turnaround monitor, clock gate test, crossing reset tests, and the views from the run's own timing sessions with their check. It fails when an own check fails, and otherwise exits as the sign-off run did. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
 | `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, an SDC view and an early and a late model for each mode and corner), from the sign-off tool's own timing sessions (a timing run of their own, or the whole run's under `make signoff`); then their read-back, the comparison of every port arc with flat timing (`runs/excerpts/views_arcs.txt`) and eight planted faults the check must refuse |
-| `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run |
+| `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run; `TIMING_SESSIONS` names another run's timing folder, `TIMING_ROOT` a checkout of that run's commit whose constraints its sessions read, and `TIMING_RUN` the run named in the excerpts' headers |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
 | `make formal`, `clock-gate` | The four proofs with their controls; the clock gate test with its memory macro check and its thirteen planted faults |
