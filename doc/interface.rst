@@ -266,8 +266,12 @@ Rules:
    the projection job stops issuing at that count and resumes two cycles
    after a beat leaves, so no beat is lost or repeated. Back-pressure
    changes no output value. With ``out_tready`` high, a beam at four
-   valid vectors keeps its one beat every four cycles, and a beam with
-   an empty mask comes out in bursts of four beats every twelve cycles.
+   valid vectors comes out as three beats four cycles apart followed by
+   eight cycles without a beat, and a beam with an empty mask comes out
+   in bursts of at most four beats, a credit returning 13 cycles after
+   its beat was issued. A beam at four valid vectors takes about 192
+   cycles at the output and an iteration at four dimensions about
+   6,907, against 143 and 5,152 at four lanes.
 
 Register ring
 -------------
@@ -316,8 +320,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x434E_0401
-     - [31:16] 0x434E, [15:8] number of lanes, [7:0] version 1
+     - 0x434E_0301
+     - [31:16] 0x434E, [15:8] number of lanes (3), [7:0] version 1
    * - 0x01
      - ``CONFIG``
      - RW

@@ -19,7 +19,7 @@ Number formats
 - A product of two samples is kept at full width. Each real product
   is 32 bits. The real and imaginary parts of a complex product are 33
   bits each.
-- The sum of the four lane products of one beat is 35 bits a part.
+- The sum of the three lane products of one group is 35 bits a part.
   An accumulation over a vector is 40 bits a part.
 - Every result is rounded half-up and saturated to Q1.15. With ``s``
   the rounding position, ``round(x, s) = (x + 2^(s-1)) >> s`` for
@@ -160,9 +160,9 @@ normalizer's third stage and ``Y0 * C`` in its fifth. The operand
 registers take ``A`` and ``Tm`` at the end of the second stage and
 ``Y0`` and ``C`` at the end of the fourth. A norm taken two cycles after
 another would need the multiplier in the same cycle as the earlier one,
-so the normalizer must not be given one. A norm is the sum of 16
-beats, and the sequencer issues the next norm only after the scale of
-the last one is registered at the lanes, so norms arrive at least 16
+so the normalizer must not be given one. A norm is the sum of 22
+groups, and the sequencer issues the next norm only after the scale of
+the last one is registered at the lanes, so norms arrive at least 22
 cycles apart. The RTL asserts the one property the multiplier needs:
 no norm arrives exactly two cycles after another. Only a faulty
 sequencer could break it.
@@ -183,10 +183,16 @@ is written.
 Pipeline
 --------
 
-Four lanes take element ``l`` of each beat. The sequencer issues one
-operation a cycle, each with one read of the basis memory and one read
-of either a covariance bank or a weight buffer. The stages are counted
-as clock edges from the edge on which the memory samples the address:
+Three lanes (``LANES`` = 3) work on groups of three elements. The
+memories keep their words of four elements, so a 64-element vector is
+22 groups: lane ``l`` of group ``g`` takes element ``3g + l``, and
+group 21 holds element 63 alone, with zeros in lanes 1 and 2. The
+sequencer issues one operation a cycle, each for one group, with at
+most one read of the basis memory and one read of either a covariance
+bank or a weight buffer. A beat former on each read path turns the
+memory words into groups, and a word former on the write side turns
+the lanes' results back into words. The stages are counted as clock
+edges from the edge on which the memory samples the address:
 
 .. list-table::
    :header-rows: 1
@@ -198,21 +204,32 @@ as clock edges from the edge on which the memory samples the address:
    * - 1
      - Read data captured beside the memory pins
    * - 2
-     - Bank and source mux, then operand registers ``x`` and ``y`` and the
-       base register at each lane
+     - Bank select and element select, then the former register of
+       each read path
    * - 3
-     - Four 16x16 products
+     - Source select, then operand registers ``x`` and ``y`` and the
+       base register at each lane
    * - 4
-     - Complex product, 33 bits a part
+     - Four 16x16 products
    * - 5
-     - Lane sum (35 bits) and, in each lane, the update sum
+     - Complex product, 33 bits a part
    * - 6
+     - Lane sum of three products (35 bits) and, in each lane, the
+       update sum
+   * - 7
      - Accumulator (40 bits, clear and hold); in each lane the update
        result rounded and saturated
-   * - 7
-     - Accumulator rounded at ``s`` and saturated; lane results as a beat
    * - 8
+     - Accumulator rounded at ``s`` and saturated; lane results into the
+       result word and its spill register
+   * - 9
      - Coefficient registered at each lane, or R Q element collected
+
+The operand registers are on paths that set the clock period (see
+"Group gates"), so the element select cannot join the bank and source
+multiplexers in front of them and has a register stage of its own.
+Products are full width and the lane sum and accumulator are exact
+integer sums, so the grouping changes no result.
 
 The accumulator is a single-cycle path: a 40-bit complex add of the
 lane sum to its own output, or a load of the lane sum when the
@@ -221,27 +238,172 @@ adder written in the RTL.
 
 Lane multiplier. Each lane's complex product takes two stages. The
 first forms the four 16x16 partial product arrays and compresses them
-to carry-save rows, which are registered at edge 3 (254 flip-flops a
+to carry-save rows, which are registered at edge 4 (254 flip-flops a
 lane). The second adds the rows into the 33-bit real and imaginary
-parts, registered at edge 4, which feed the lane sum. In release 1.1's
+parts, registered at edge 5, which feed the lane sum. In release 1.1's
 sign-off timing at SS, paths into the carry-save rows had 70.9 to
-97.5 ps of slack in the four lanes, too little for a 33-bit carry
-propagate add before the register. Paths from the rows to the product
-registers and from those to the lane sum had at least 223 ps, but each
-is longer than half the cycle, so the two cannot share one stage. Both
-registers therefore stay.
+97.5 ps of slack, too little for a 33-bit carry propagate add before
+the register. Paths from the rows to the product registers and from
+those to the lane sum had at least 223 ps, but each is longer than
+half the cycle, so the two cannot share one stage. Both registers
+therefore stay.
 
 Operand sources:
 
-- ``x``: covariance bank (R Q), weight buffer (projection
-  coefficients), basis (updates, scaling, norms), or the lane's hold
+- ``x``: covariance (R Q), weight (projection coefficients and the
+  pass-through), basis (updates, scaling, norms), or the lane's hold
   register (Gram-Schmidt coefficients, which need ``v_j`` and ``q_i``
   from the same single-port memory).
 - ``y``: basis (with or without conjugate), a coefficient ``c_k`` of the
   lane's coefficient registers, the scale ``(G, 0)``, or zero.
-- base: weight buffer (projection) or basis (Gram-Schmidt update),
-  shifted left 15 bits at stage 5. Scaling uses a base of zero and adds
-  the product instead of subtracting it.
+- base: weight (projection) or basis (Gram-Schmidt update), shifted
+  left 15 bits at stage 6. Scaling uses a base of zero and adds the
+  product instead of subtracting it.
+
+Beat formers
+~~~~~~~~~~~~
+
+Group ``g`` starts at element ``3g``, at word positions 0, 3, 2 and 1
+in turn, so the groups repeat every four groups and three words. With
+``m`` = 0 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Elements
+     - Word read
+     - Lanes 0, 1 and 2 take
+   * - ``4m``
+     - ``12m`` to ``12m + 2``
+     - ``3m``
+     - Positions 0, 1, 2 of word ``3m``
+   * - ``4m + 1``
+     - ``12m + 3`` to ``12m + 5``
+     - ``3m + 1``
+     - Position 3 of word ``3m`` (held), positions 0, 1 of word ``3m + 1``
+   * - ``4m + 2``
+     - ``12m + 6`` to ``12m + 8``
+     - ``3m + 2``
+     - Positions 2, 3 of word ``3m + 1`` (held), position 0 of word ``3m + 2``
+   * - ``4m + 3``
+     - ``12m + 9`` to ``12m + 11``
+     - None
+     - Positions 1, 2, 3 of word ``3m + 2`` (held)
+   * - 20
+     - 60 to 62
+     - 15
+     - Positions 0, 1, 2 of word 15
+   * - 21
+     - 63
+     - None
+     - Position 3 of word 15 (held), zero, zero
+
+Each read path has a former behind its read capture and, on the
+covariance path, behind the bank select. It keeps the positions of the
+last word read that a later group still needs (the held elements),
+selects one of four positions or a held element for each lane, fills
+zeros past element 63, and registers the group at edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Held elements
+     - Loaded
+   * - Covariance (after the bank select)
+     - Positions 1 to 3 of the last word read (96 bits)
+     - At edge 2 of each covariance read
+   * - Weight
+     - Positions 1 to 3 of the last word read (96 bits)
+     - At edge 2 of each weight read
+   * - Basis
+     - Positions 1 to 3 for each of the four vector slots (4 x 96 bits)
+     - At edge 2 of each basis read, in the slot of the vector that was
+       read (address bits 5:4)
+
+The basis path needs a set for each vector because the update loops
+interleave up to four vectors on the one port (``q_0`` to ``q_3`` in a
+projection update, ``v_j`` and up to three ``q_i`` in Gram-Schmidt). In
+group 2, for example, a projection update reads word 2 of ``q_0`` to
+``q_3`` in four cycles, and group 3 then needs positions 1 to 3 of
+``q_0``'s word 2 while the capture holds ``q_3``'s. Reading the word
+again in groups ``4m + 3`` would save one element a vector but cost a
+read in each of those operations and the port cycles that the write
+slots can otherwise use, so the three elements are held.
+
+Last word
+~~~~~~~~~
+
+Word 15 feeds two groups. Taken through the former register, group 21
+would reach the operand registers four edges after word 15's read, and a
+coefficient would arrive 10 cycles after that read. Groups 20 and 21
+therefore bypass the former register:
+
+- Group 20 goes from the capture (and bank select) straight to the
+  operand registers, the path that four lanes used for every beat.
+- Group 21 goes from the held elements straight to lane 0's operand
+  registers, one edge later, with zeros in lanes 1 and 2.
+
+Where each path reads one vector in a loop (projection coefficients,
+R Q, norms and scaling), groups 20 and 21 issue in
+consecutive cycles. Group 20 issues with no read, and word 15 is read
+with group 21, whose own elements need no new word. With ``s`` the
+edge on which the memory samples word 15's address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``s``
+     - Word 15's address sampled; group 19 (no read) in the former
+       register from the held elements
+   * - ``s + 1``
+     - Word 15 captured; group 19 at the operand registers
+   * - ``s + 2``
+     - Group 20 at the operand registers from the capture; positions 1
+       to 3 into the held elements
+   * - ``s + 3``
+     - Group 21 at lane 0's operand registers from the held elements
+   * - ``s + 4`` to ``s + 8``
+     - Carry-save rows, product, lane sum, accumulator, rounding
+   * - ``s + 9``
+     - Coefficient at the lanes
+
+A Gram-Schmidt coefficient takes two cycles a group for groups 0 to 19:
+``v_j``'s group goes into the hold register, then ``q_i``'s group is
+``y`` with the hold register as ``x``. The last word takes two cycles
+instead of four. ``q_i``'s word 15 is read with group 20 and ``v_j``'s
+with group 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``s - 1``
+     - ``q_i``'s word 15 address sampled
+   * - ``s``
+     - ``v_j``'s word 15 address sampled (the count starts); ``q_i``'s
+       word captured
+   * - ``s + 1``
+     - ``v_j``'s word captured; ``q_i``'s positions 0 to 2 in the former
+       register, 1 to 3 into ``q_i``'s held elements
+   * - ``s + 2``
+     - Group 20 at the operand registers: ``x`` is ``v_j``'s positions 0
+       to 2 from the capture, ``y`` is ``q_i``'s from the former register;
+       ``v_j``'s positions 1 to 3 into its held elements
+   * - ``s + 3``
+     - Group 21 at lane 0: ``x`` and ``y`` are position 3 of ``v_j`` and
+       of ``q_i`` from their held elements
+   * - ``s + 9``
+     - Coefficient at the lanes
+
+The update loops, which interleave vectors and form no coefficient,
+and the pass-through read word 15 with group 20 and take it through
+the former register, and group 21 of each vector comes from its held
+elements through the former register.
 
 Coefficient turnaround. The turnaround is counted from the edge on
 which the memory samples the address of the first read of the last
@@ -250,44 +412,91 @@ which the rounded coefficient is registered at the lanes' update
 multipliers. That vector is the weight vector in a projection and
 ``v_j`` in Gram-Schmidt. The finished basis vector that it is
 projected on (``q_k`` or ``q_i``) is not written in that phase and may
-be read earlier. A projection coefficient reads both words in one
-operation and arrives at edge 8. A Gram-Schmidt pair reads ``v_j``'s
-last beat into the hold register one cycle before ``q_i``'s, so its
-coefficient arrives at edge 9. The requirement is at most 9, so
-Gram-Schmidt has no spare stage. The bench runs measure both kinds
-with the turnaround monitor (``make turnaround``, 8 and 9 cycles in
-every run). The RTL assertion counts from the operation's last issue
-(``q_i``'s read in Gram-Schmidt), so it reads 8 for both kinds and
-bounds only the pipeline behind the issue register.
+be read earlier. Word 15 is read once. Both kinds take 9 cycles, the
+requirement's bound, so no stage is spare: a coefficient path that
+misses timing is fixed by placement, sizing or logic, never by a
+stage. The turnaround monitor measures both kinds in every bench run
+(``make turnaround``), and an RTL assertion checks the bound.
+
+Release 1.2 (four lanes) formed a projection coefficient in 8 cycles
+and a Gram-Schmidt coefficient in 9 by this count. Its own monitor
+counted from the ``q_i`` read and reported 8 for both.
 
 Normalizer turnaround. The scale path (accumulator, leading-one
 position, seed and its tabulated square, the two products of the Newton
 step on the one multiplier, clip, broadcast) has its own bound of 14
-cycles from the memory read of the last beat, asserted the same way.
-The scale arrives after 13 cycles. The scale is not a rounded inner
-product, so the 9-cycle bound does not apply to it. At four dimensions
-the normalizer runs at most seven times an iteration (``n0`` of every
-vector and ``n1`` of the last three), so each cycle of its latency costs
-an iteration at most seven cycles. One iteration takes 5,152 cycles
-against the target of 5,600.
+cycles from the memory read of the last word, asserted the same way.
+The scale arrives after 14 cycles, one more than at four lanes. The
+scale is not a rounded inner product, so the 9-cycle bound does not
+apply to it.
 
-Basis port. The basis memory has one port. A write of a result beat
-takes the port in the cycle after the beat is ready, and the sequencer
+Word former
+~~~~~~~~~~~
+
+The lanes' results (edge 7) are collected into the result word register
+at edge 8, four slots of 32 bits that feed the basis write port and the
+output FIFO. Each slot takes one of the three lanes or the spill
+register, and results past the end of a word go into the 64-bit spill
+register for the next word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result word slots
+     - Spill
+     - Word complete
+   * - ``4m``
+     - 0, 1, 2 from lanes 0, 1, 2
+     - Unchanged
+     - No
+   * - ``4m + 1``
+     - 3 from lane 0
+     - Lanes 1, 2
+     - Word ``3m``
+   * - ``4m + 2``
+     - 0, 1 from the spill, 2, 3 from lanes 0, 1
+     - Lane 2
+     - Word ``3m + 1``
+   * - ``4m + 3``
+     - 0 from the spill, 1, 2, 3 from lanes 0, 1, 2
+     - Unchanged
+     - Word ``3m + 2``
+   * - 20
+     - 0, 1, 2 from lanes 0, 1, 2
+     - Unchanged
+     - No
+   * - 21
+     - 3 from lane 0
+     - Unchanged
+     - Word 15
+
+A word is complete on 16 of the 22 groups. Basis writes and output
+beats stay whole words, so the output FIFO, the output port and the
+basis port do not change. A complete word is written to the basis
+port in the cycle after it is registered (scaling and update) or
+pushed into the output FIFO (projection). The slots of a word that is
+not yet complete keep their values until the group that completes it.
+R Q results do not pass the word former: the element of each row is
+collected into its slot at edge 9, as at four lanes.
+
+Basis port. The basis memory has one port. A write of a result word
+takes the port in the cycle after the word is ready, and the sequencer
 issues no basis read in that cycle. A phase that reads what an earlier
 phase wrote starts only when that phase's writes have landed.
 
 Output flow control. The output FIFO has 4 entries, the port register
 and three store entries behind it. The sequencer keeps a credit count,
-takes a credit for every output beat it issues and gets it back when a
-beat leaves on the output stream. It issues the first operation of an
-output beat only while it holds a credit, so no stall signal goes back
-into the pipeline.
+takes a credit for every output word it issues and gets it back when a
+beat leaves on the output stream. It issues the first operation of a
+group that completes a word only while it holds a credit, so no stall
+signal goes back into the pipeline.
 
-The depth follows from the credit round trip. An output beat takes
-``V`` operations in a row, one for each valid basis vector, or one
-when the mask is empty and the weights pass through. Counted from the
-edge ``n`` on which the beat's first operation enters the issue register
-and takes its credit, with ``out_tready`` high:
+The depth follows from the credit round trip. A group takes ``V``
+operations in a row, one for each valid basis vector, or one when the
+mask is empty and the weights pass through. Counted from the edge ``n``
+on which the first operation of a word-completing group enters the
+issue register and takes its credit, with ``out_tready`` high:
 
 .. list-table::
    :header-rows: 1
@@ -295,62 +504,85 @@ and takes its credit, with ``out_tready`` high:
    * - Edge
      - Event
    * - ``n + V - 1``
-     - Last operation of the beat enters the issue register
-   * - ``n + V + 7``
-     - Beat registered in the result beat register
+     - Last operation of the group enters the issue register
    * - ``n + V + 8``
-     - Beat loaded into the FIFO's head register
+     - Word registered in the result word register
    * - ``n + V + 9``
-     - Beat leaves on the output stream, ``beat_taken`` registered
+     - Word loaded into the FIFO's head register
    * - ``n + V + 10``
-     - Credit back in the count
+     - Beat leaves on the output stream, ``beat_taken`` registered
    * - ``n + V + 11``
+     - Credit back in the count
+   * - ``n + V + 12``
      - Earliest edge on which the credit is taken again
 
-A credit therefore returns after ``V + 11`` cycles, and the sequencer
-never waits for one if the FIFO has at least ``ceil((V + 11) / V)``
-entries. Four valid vectors set the projection time. They give one
-beat every 4 cycles and a round trip of 15 cycles, which needs 4
-entries, so the workload bench keeps its 143 cycles a beam. With 3
-entries the sequencer would issue 3 beats every 15 cycles instead of
-one every 4, and a beam would take 158 cycles, 2 below the target of
-160. With 2 entries it would take 192.
-
-Fewer valid vectors issue beats faster than their credits return, so
-their update phase runs at 4 beats every ``V + 11`` cycles. A
-pass-through beam issues one operation a beat and takes 48 cycles
-instead of 16. With one to three valid vectors, both the coefficient
-and the update phase stay shorter than with four, so four valid vectors
-remain the longest beam. Iteration jobs send no output beats, and their
-5,152 cycles do not depend on the depth.
+A credit therefore returns after ``V + 12`` cycles. Four valid vectors
+set the projection time: a group takes 4 cycles and three groups in
+four complete a word, so the output gives three beats 4 cycles apart
+and then none for 8 cycles, at most four beats in any 16 cycles, and
+the 4 entries never hold up the sequencer. With an empty mask a credit
+returns after 13 cycles, and the weights pass through in bursts of at
+most four beats. Iteration jobs send no output beats.
 
 Schedules
 ~~~~~~~~~
 
-These are the sequencer's loops. Cycle counts are for four lanes and
+These are the sequencer's loops. Cycle counts are for three lanes and
 four valid dimensions.
 
-- Projection beam: 4 x 16 coefficient operations (``x`` weight, ``y``
-  conjugated basis), then, once ``c_3`` is at the lanes, 16 x 4 update
+- Projection beam: 4 x 22 coefficient operations (``x`` weight, ``y``
+  conjugated basis), then, once ``c_3`` is at the lanes, 22 x 4 update
   operations (``x`` basis ``q_k``, ``y`` = ``c_k``, base from the weight
-  buffer on ``k = 0``).
+  on ``k = 0``), 176 operations.
+- R Q: ``k`` outer, row ``r``, group ``g`` inner, one operation each
+  (``x`` covariance row ``r``, ``y`` basis ``q_k``). A word of ``v_k``
+  (four rows) is written every 88 cycles: 5,632 operations and 64
+  writes.
+- Gram-Schmidt vector ``j``: norm (22 operations), scale (22 operations
+  and 16 writes), for each valid ``i < j`` a coefficient (20 pairs and
+  the two cycles of the last word, 42 cycles), update (for each group,
+  ``v_j`` into the base, then ``q_i`` for each valid ``i``; 16 writes),
+  norm, scale.
+
+An operation that reads ``c_k`` may enter the issue register 7 edges
+after the last operation of ``c_k``, as at four lanes, because the
+coefficient and the operand registers are both one edge later.
 
 The projection figure is counted at the output port: from the edge on
 which the previous beam's last beat leaves (or, for a subband's first
 beam, the later of that edge and the edge on which the subband's last
 weight beat is accepted) to the edge on which this beam's last beat
-leaves. The locked workload gives at most 143 cycles at four valid
-vectors.
-- R Q: ``k`` outer, row ``r``, beat ``b`` inner, one operation each
-  (``x`` covariance word ``16r + b``, ``y`` basis ``q_k`` beat ``b``). A
-  beat of ``v_k`` (four rows) is written every 64 cycles: 4,096
-  operations and 64 writes.
-- Gram-Schmidt vector ``j``: norm (16 operations), scale (16 reads and
-  16 writes), for each valid ``i < j`` a coefficient (16 pairs of reads:
-  ``v_j`` beat into the hold register, then ``q_i`` beat), update (for
-  each beat, ``v_j`` into the base, then ``q_i`` for each valid ``i``;
-  one write), norm, scale. About 920 cycles for four vectors with
-  pipeline drains.
+leaves. The sign-off goals scale the bench's figures by ``LANES`` / 4
+and hold them to 160 and 5,600 cycles, so at three lanes the bench may
+read at most 213 cycles a beam and 7,466 an iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four lanes, release 1.2 bench
+     - Three lanes, derived
+     - Three-lane limit
+   * - Projection, one beam, four valid vectors
+     - 143 = 128 operations + 15 other cycles
+     - 176 operations + 16 = 192
+     - 213
+   * - One iteration, four dimensions
+     - 5,152 = 4,656 operations + 496 other cycles
+     - 6,390 operations + 517 = 6,907
+     - 7,466
+   * - Coefficient turnaround
+     - 8 (projection), 9 (Gram-Schmidt)
+     - 9 for both
+     - 9
+
+The operations of an iteration are 5,632 of R Q, 154 of norms, 154 of
+scaling, 252 cycles of six coefficients and 198 of updates. The other
+cycles are those of four lanes (port writes, job start, waits, drains
+and the interrupt), plus one for each of the 21 waits for a result
+(seven normalizer waits, three coefficient waits and 11 drains of the
+pipeline and its writes). The projection gains one cycle on the way to
+the output port. The bench measures both figures.
 
 Memories
 --------
@@ -374,8 +606,8 @@ read-write port, read data 218 ps after the clock (typical view only).
      - One subband each
      - Address ``16 beam + b``
 
-Consecutive words of a row lie in different banks, so each bank is
-enabled in one cycle of four during R Q.
+Consecutive words of a row lie in different banks, so during R Q a
+bank is read at most once in any four cycles.
 
 Each macro's read data is captured at edge 1 in a 128-bit register
 beside its pins. The register is clocked through a gate of its own that
@@ -412,7 +644,7 @@ Unit gates
 
 Three unit enables, present since release 1.0, stop whole units while
 the block is idle. The sequencer's ``busy`` is set when a job starts and
-cleared when the job's last operation has left the eight stages of the
+cleared when the job's last operation has left the nine stages of the
 operation pipeline and its result writes have landed. Every norm of a
 job is followed by the scaling operations that use its scale, so the
 normalizer is empty before ``busy`` falls. ``output_outstanding`` is set
@@ -492,9 +724,21 @@ only where the unit gate would.
    * - Basis store ``u_capture_clock_gate``
      - Read capture
      - ``read_sampled``
-   * - Result beat ``g_slot[i].u_clock_gate``
-     - Beat slot ``i`` (32 bits)
-     - ``lane_load``, the slot's element load, or ``pattern_load``
+   * - Former ``u_<path>_former.u_group_clock_gate``, ``<path>`` =
+       ``cov``, ``weight``, ``basis``
+     - Former register (``group``, three elements)
+     - An operation that takes its group from the path at edge 2
+   * - Former ``u_<path>_former.g_held[v].u_clock_gate``
+     - Held elements of vector slot ``v`` (``v`` = 0 on the covariance and
+       weight paths, 0 to 3 on the basis path)
+     - The path's read at edge 2, on the basis path for vector ``v`` only
+   * - Result word ``g_slot[i].u_clock_gate``
+     - Word slot ``i`` (32 bits)
+     - The slot's load from a lane or the spill, its R Q element load,
+       or ``pattern_load``
+   * - Result word ``u_spill_clock_gate``
+     - Spill register (64 bits)
+     - A group that spills (``4m + 1`` and ``4m + 2``) at edge 8
    * - Coefficient rounding ``u_value_clock_gate``
      - ``value``, ``saturated``
      - ``load``
@@ -630,152 +874,24 @@ tree, hold buffers and timing repair bring the routed layout of run 13
 to 78,799 placed cells (90,328 in release 1.1), before its hold ECO.
 
 The lanes stay the largest unit, and each lane's complex multiplier
-(about 7,100 cells) is most of it. What limits a further cut:
-
-- The multiplier's carry-save stage registers are needed by placed
-  timing (see "Lane multiplier" under Pipeline).
-- The coefficient, operand and update registers are the lane's
-  function. With hold multiplexers gone, a lane holds no cell that a
-  narrower datapath or another stage boundary could remove without
-  changing results or the clock.
-- Three lanes do not reach the estimate either ("Three lanes" below).
+(about 7,100 cells) is most of it. With hold multiplexers gone, a lane
+holds no cell that a narrower datapath or another stage boundary could
+remove without changing results or the clock, and the multiplier's
+carry-save stage registers are needed by placed timing (see "Lane
+multiplier" under Pipeline). The lane count is therefore the size.
 
 Three lanes
 ~~~~~~~~~~~
 
 The requirements accept 3 to 6 lanes (``LANES``) and set the cycle
-targets at four. We costed three lanes against the present RTL, which
-accepts only ``LANES`` = 4 and stops elaboration otherwise. The memories
-keep their words of four elements, so a vector of 64 elements becomes
-22 groups of three instead of 16 beats, and the last group holds
-element 63 alone. Group ``g`` starts at element ``3g``, at word offsets
-0, 3, 2 and 1 in turn, so two groups in four take their elements from
-two words. A beat former regroups the elements on each path between a
-store and the lanes:
+targets at four. ``LANES`` is set to the count in that range that comes
+nearest the estimate, and the planned size is corrected at that count.
+Three lanes are nearest. They meet both cycle bounds (192 cycles a beam
+and 6,907 an iteration, derived under "Schedules", against 213 and
+7,466) and the turnaround at its bound of 9 with no spare stage.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Beat former
-   * - Covariance and weight reads
-     - Behind the read capture and bank select (edge 1). It holds
-       elements 2 and 3 of the previous word (64 bits), selects one of
-       four element positions for each lane, fills zeros past element
-       63, and registers the group at edge 2.
-   * - Basis read
-     - As for the covariance, but with held elements for each of four
-       vectors (4 x 64 bits). The update and coefficient loops interleave
-       up to four vectors on the one port (``q_0`` to ``q_3`` in a
-       projection update, ``v_j`` and up to three ``q_i`` in
-       Gram-Schmidt).
-   * - Basis write-back and output
-     - Between the lanes' results (edge 6) and the result beat register
-       (edge 7). Each slot of the beat takes one of the three lanes, and
-       elements past the end of a word wait in a 64-bit spill register
-       for the next word. A word is complete on 16 of the 22 groups. It
-       is written to the basis port (scale and update) and sent as one
-       128-bit output beat, so the output FIFO and port do not change.
-       The sequencer takes write slots and output credits for each
-       completed word instead of each operation.
-   * - R Q results
-     - None. The elements of ``V`` are collected one at a time into the
-       result beat, as at four lanes.
-
-The operand registers are on paths that set the clock period (see
-"Group gates"), so the former's select cannot join the bank and source
-multiplexers in front of them and needs a register stage of its own.
-Every result of a read then lands one edge later:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Four lanes
-     - Three lanes
-   * - 0
-     - Memory samples the address of the last beat
-     - Memory samples the address of the last group's word
-   * - 1
-     - Read data captured
-     - Read data captured
-   * - 2
-     - Operand registers
-     - Beat former register
-   * - 3
-     - Carry-save rows
-     - Operand registers
-   * - 4
-     - Complex product
-     - Carry-save rows
-   * - 5
-     - Lane sum
-     - Complex product
-   * - 6
-     - Accumulator
-     - Lane sum of three products
-   * - 7
-     - Rounded coefficient
-     - Accumulator
-   * - 8
-     - Coefficient registered at the lanes
-     - Rounded coefficient
-   * - 9
-     -
-     - Coefficient registered at the lanes
-
-The coefficient turnaround becomes 9 cycles. That meets the bound of
-9 but spends the spare stage, which is then no longer available to
-placed timing. The last group of a vector needs no new word, because
-word 15 was read for elements 60 to 62. The sequencer must read word 15
-again for that group, in a cycle where the port would otherwise be
-idle. Counted from the first read of word 15, the turnaround would be
-10. The normalizer's scale arrives after 14 cycles, which is exactly its
-own bound.
-
-The cycle counts follow the schedules. Lane operations scale with the
-groups (22 instead of 16 a vector). Port writes stay at 16 a vector,
-because a result word and a restart pattern are still four elements.
-The other cycles (port writes, job start, waits, drains and the
-interrupt) stay, except that each wait for a read's result takes one
-more cycle. At four lanes and four dimensions an iteration has 4,096
-R Q operations and 560 Gram-Schmidt operations (seven norms and seven
-scales of 16, 192 coefficient and 144 update operations). The sign-off goals multiply the
-bench figure by ``LANES`` / 4 and hold it to 160 and 5,600, so at three
-lanes the bench may read at most 213 and 7,466 cycles (159.75 and
-5,599.5 after scaling).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Four lanes, locked bench (11 runs)
-     - Three lanes, derived
-     - Three-lane limit
-   * - Projection, one beam, four valid vectors
-     - 143 = 128 operations (4 x 16 + 16 x 4) + 15 other cycles
-     - 176 operations (4 x 22 + 22 x 4) + 15 + 2 = 193
-     - 213
-   * - One iteration, four dimensions
-     - 5,152 = 4,656 operations + 496 other cycles
-     - 4,656 x 22 / 16 = 6,402 operations + 496 + 21 = 6,919
-     - 7,466
-   * - Coefficient turnaround
-     - 8
-     - 9
-     - 9
-
-The two extra projection cycles are the wait for ``c_3`` and the
-pipeline to the output port. The extra 21 iteration cycles are the
-seven normalizer waits, the three coefficient waits and the 11 drains
-of the pipeline and its writes (before each norm and coefficient phase
-and at the end of the iteration). At four valid vectors a word
-completes at most once every 4 cycles and a credit returns after
-``V + 12`` = 16 cycles, so the FIFO's 4 entries still suffice.
-
-The cell count starts from the flow's synthesis of commit ``8bebd47``
-(67,840 cells, after the release 1.2 freeze, with one gate level on
-every clock path):
+The estimate starts from the flow's synthesis of commit ``8bebd47``
+(67,840 cells, the release 1.2 freeze):
 
 .. list-table::
    :header-rows: 1
@@ -793,24 +909,26 @@ every clock path):
      - -220
      - A 3:2 row replaces the two full-adder rows of each 4:2
        compressor (221 cells each)
-   * - Three lanes before the beat former
+   * - Three lanes before the formers
      - 55,012
      -
-   * - Beat former
-     - +5,464
+   * - Beat and word formers
+     - +6,616
      - Estimate below
    * - Three lanes, synthesized
-     - 60,476
+     - 61,628
      -
    * - Three lanes, placed
-     - about 69,000
-     - Ratio of run 13, 78,799 placed to 69,070 synthesized (1.14)
+     - 66,200 to 70,300
+     - Ratios of run 16 (72,864 placed to 67,840 synthesized, 1.074)
+       and run 13 (78,799 to 69,070, 1.14)
 
-The former is estimated from rates in the same synthesis. A register
+The formers are estimated from rates in the same synthesis. A register
 bit costs 2 cells (the basis read capture is 129 flip-flops and 131
 inverters). A 4:1 select costs 7.5 cells a bit (the covariance bank
-select maps its 128 bits to 964 NOR2 and OAI21 cells). A zero fill costs
-1 cell a bit.
+select maps its 128 bits to 964 NOR2 and OAI21 cells). A zero fill
+costs 1 cell a bit, and a further input on an operand multiplexer
+about 2 cells a bit.
 
 .. list-table::
    :header-rows: 1
@@ -818,25 +936,28 @@ select maps its 128 bits to 964 NOR2 and OAI21 cells). A zero fill costs
    * - Part
      - Bits
      - Cells
-   * - Held elements (covariance 64, weight 64, basis 4 x 64)
-     - 384 register
-     - 768
-   * - Former registers at edge 2, three paths of three lanes
+   * - Held elements (covariance 96, weight 96, basis 4 x 96)
+     - 576 register
+     - 1,152
+   * - Former registers, three paths of three elements
      - 288 register
      - 576
    * - Element select for each lane, three paths
      - 288 at 4:1
      - 2,160
-   * - Basis held-vector select
+   * - Basis held-slot select
      - 64 at 4:1
      - 480
    * - Zero fill of lanes 1 and 2, three paths
      - 192
      - 192
-   * - Write spill register
+   * - Bypass and last-group inputs on ``x`` and ``y``, three lanes
+     - 384
+     - 768
+   * - Spill register
      - 64 register
      - 128
-   * - Result slot select, one of three lanes or the spill
+   * - Word slot select, one of three lanes or the spill
      - 128 at 4:1
      - 960
    * - Group and word counts in the sequencer (allowance)
@@ -844,19 +965,14 @@ select maps its 128 bits to 964 NOR2 and OAI21 cells). A zero fill costs
      - 200
    * - Total
      -
-     - 5,464
+     - 6,616
 
-Three lanes would meet both cycle targets with about the margins of four
-lanes (193 x 3 / 4 = 144.75 against 160, 6,919 x 3 / 4 = 5,189 against
-5,600), and the turnaround only at its bound. They would save about
-7,400 synthesized cells (11%) and still place about 69,000. Even without
-the former, three lanes place about 62,800 (55,012 x 1.14). Placing
-50,000 cells needs about 43,800 synthesized, which neither lane count
-approaches. We therefore keep four lanes. Three lanes would not reach the
-estimate, and the saving would cost the turnaround's spare stage, a new
-unit on the paths that set the clock, and a three-lane form of every
-sequencer loop. None of these figures is measured, since no three-lane
-RTL exists.
+Three lanes save about 6,200 synthesized cells (9%) and place about
+66,000 to 70,000, still above 50,000. Placing 50,000 cells would need
+about 43,800 synthesized at run 13's ratio, which no lane count in the
+accepted range reaches, because each lane is about 12,600. Trial
+synthesis of the three-lane RTL decides: if it is not smaller than
+release 1.2's 67,840 cells, four lanes stay.
 
 Floorplan
 ---------
@@ -1032,6 +1148,15 @@ clock without asynchronous set or clear, so assertion and release are
 both synchronous and no running flip-flop sees the pin change between
 edges. All other flip-flops have a synchronous reset, as ASAP7 has no
 scan flip-flop with an asynchronous one.
+
+A core reset drops every operation in the pipeline and returns the
+sequencer to idle, so a job never resumes a vector. The former
+registers, held elements, word slots and spill register have no reset.
+Each is loaded by an earlier group of the same vector pass before a
+group reads it: held elements by the read of their word, the spill and
+a word's first slots by the groups before the one that completes the
+word. A partial word left by a reset is never written or sent, and its
+slots are loaded again before the next complete word.
 
 Minimum reset length, worked for a reset of the ring side alone
 (the longer case):
