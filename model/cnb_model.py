@@ -1,11 +1,13 @@
 import math
 from operator import index, mul
 
-LANES = 4
+LANES = 3
+WORD_ELEMENTS = 4
 ELEMENTS = 64
 BEAMS = 16
 SLOTS = 4
-BEATS_PER_VECTOR = ELEMENTS // LANES
+BEATS_PER_VECTOR = ELEMENTS // WORD_ELEMENTS
+GROUPS = -(-ELEMENTS // LANES)
 COV_BEATS = ELEMENTS * BEATS_PER_VECTOR
 WGT_BEATS = BEAMS * BEATS_PER_VECTOR
 
@@ -102,9 +104,9 @@ def pack_vector(elements):
     beats = []
     for beat in range(BEATS_PER_VECTOR):
         word = 0
-        for lane in range(LANES):
-            real, imag = elements[LANES * beat + lane]
-            word |= (_to_u16(real) | (_to_u16(imag) << 16)) << (32 * lane)
+        for position in range(WORD_ELEMENTS):
+            real, imag = elements[WORD_ELEMENTS * beat + position]
+            word |= (_to_u16(real) | (_to_u16(imag) << 16)) << (32 * position)
         beats.append(word)
     return beats
 
@@ -114,10 +116,10 @@ def unpack_vector(beats):
         raise ValueError("expected %d beats, got %d" % (BEATS_PER_VECTOR, len(beats)))
     elements = []
     for word in beats:
-        if word < 0 or word >> (32 * LANES):
+        if word < 0 or word >> (32 * WORD_ELEMENTS):
             raise ValueError("beat outside 128 bits")
-        for lane in range(LANES):
-            field = (word >> (32 * lane)) & 0xFFFF_FFFF
+        for position in range(WORD_ELEMENTS):
+            field = (word >> (32 * position)) & 0xFFFF_FFFF
             elements.append((_from_u16(field), _from_u16(field >> 16)))
     return elements
 
@@ -220,6 +222,31 @@ def _dot(u_real, u_imag, w_real, w_imag):
     real = sum(map(mul, w_real, u_real)) + sum(map(mul, w_imag, u_imag))
     imag = sum(map(mul, w_imag, u_real)) - sum(map(mul, w_real, u_imag))
     return real, imag
+
+
+def grouped_dot(u_real, u_imag, w_real, w_imag, lanes=LANES):
+    # The lanes' order: lane l of group g takes element lanes * g + l, zeros past the end.
+    # Returns the dot product and the widest lane sum and accumulator, in bits.
+    groups = -(-ELEMENTS // lanes)
+    acc_real = acc_imag = 0
+    sum_bits = acc_bits = 0
+    for group in range(groups):
+        sum_real = sum_imag = 0
+        for lane in range(lanes):
+            e = lanes * group + lane
+            if e < ELEMENTS:
+                sum_real += w_real[e] * u_real[e] + w_imag[e] * u_imag[e]
+                sum_imag += w_imag[e] * u_real[e] - w_real[e] * u_imag[e]
+        acc_real += sum_real
+        acc_imag += sum_imag
+        sum_bits = max(sum_bits, _bits(sum_real), _bits(sum_imag))
+        acc_bits = max(acc_bits, _bits(acc_real), _bits(acc_imag))
+    return (acc_real, acc_imag), sum_bits, acc_bits
+
+
+def _bits(value):
+    # two's complement width
+    return (value.bit_length() if value >= 0 else (~value).bit_length()) + 1
 
 
 def _norm(real, imag):

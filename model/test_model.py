@@ -9,7 +9,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cnb_model import (  # noqa: E402
-    LANES, SEED_TABLE, CnbCore, CnbSystem, StreamFramer, decode_config, pack_matrix,
+    LANES, WORD_ELEMENTS, ID_VALUE, grouped_dot, _dot, SEED_TABLE, CnbCore, CnbSystem, StreamFramer,
+    decode_config, pack_matrix,
     pack_subband, pack_vector, register_reset_values, round_half_up, rsqrt, saturate16,
     split_frames, unpack_matrix, unpack_subband, unpack_vector,
 )
@@ -98,7 +99,7 @@ def test_beat_layout():
     extremes = [(-32768, 32767), (32767, -32768)] + [
         (int(i), int(q)) for i, q in rng.integers(-32768, 32768, (62, 2))]
     assert unpack_vector(pack_vector(extremes)) == extremes
-    assert all(0 <= word < 1 << (32 * LANES) for word in pack_vector(extremes))
+    assert all(0 <= word < 1 << (32 * WORD_ELEMENTS) for word in pack_vector(extremes))
 
     rows = [[(r, c) for c in range(64)] for r in range(64)]
     matrix_beats = pack_matrix(rows)
@@ -115,7 +116,7 @@ def test_beat_layout():
 
 def test_register_reset_values():
     values = register_reset_values()
-    assert values[0x00] == 0x434E_0401
+    assert values[0x00] == 0x434E_0301
     assert values[0x01] == 0x0000_1514
     assert decode_config(values[0x01]) == (4, 1, 21)
     assert values[0x02] == 38
@@ -433,6 +434,23 @@ def test_framing_rule():
     assert system.core.wgt_frame_errors == 1
     assert system.read_register(0x09) == 1
     assert system.run() == [beams]
+
+
+def test_lane_grouping():
+    # Regrouping the elements changes no inner product, and the lane sum and accumulator
+    # widths of the specification hold at the extremes.
+    assert LANES == 3 and WORD_ELEMENTS == 4 and ID_VALUE == 0x434E_0301
+    rng = np.random.default_rng(21)
+    cases = [([-32768] * 64, [-32768] * 64, [-32768] * 64, [32767] * 64),
+             ([-32768] * 64, [-32768] * 64, [-32768] * 64, [-32768] * 64)]
+    for _ in range(20):
+        cases.append(tuple([int(v) for v in rng.integers(-32768, 32768, 64)] for _ in range(4)))
+    for u_real, u_imag, w_real, w_imag in cases:
+        exact = _dot(u_real, u_imag, w_real, w_imag)
+        for lanes in (3, 4):
+            value, sum_bits, acc_bits = grouped_dot(u_real, u_imag, w_real, w_imag, lanes)
+            assert value == exact
+            assert sum_bits <= 35 and acc_bits <= 40
 
 
 # RUNNER
