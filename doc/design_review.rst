@@ -363,3 +363,152 @@ tests (T rows).
        at least 4 ``ring_clk`` cycles stands, and the own crossing tests
        hold the core reset for at least 35 cycles
      - ``make crossing-reset``; run ``reset_minimum``
+
+Release 1.3 review
+------------------
+
+Release 1.3 is the three-lane derivative. The plan was reviewed before
+the specification was changed (L rows), and the changed specification
+was worked through again, case by case, by reading it against the
+requirements only (M rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The turnaround was counted from a chosen read. A Gram-Schmidt pair
+       reads ``v_j`` into the hold register one cycle before ``q_i``, and
+       the monitor started at the ``q_i`` read, so release 1.2 read 8
+       where the count from ``v_j``'s read is 9. At three lanes word 15
+       feeds groups 20 and 21, and read again for group 21 it gave 10
+       cycles after ``v_j``'s second read and 12 after its first
+     - Serious
+     - The turnaround is counted from the first read of the last word of
+       the formed vector (weight vector, ``v_j``). Word 15 is read once,
+       groups 20 and 21 bypass the former register, and ``q_i``'s word 15
+       is read before ``v_j``'s ("Last word" under Pipeline). Group 20
+       issues with no read and word 15 is read with group 21, so no
+       bubble is needed
+     - ``make turnaround``: release 1.2 restated as 8 (projection) and 9
+       (Gram-Schmidt); the planted one-stage fault reads 10 on a
+       Gram-Schmidt coefficient and fails
+   * - L2
+     - Held elements on the basis path: with four vectors interleaved,
+       group 2 reads word 2 of ``q_0`` to ``q_3`` in four cycles, so the
+       capture holds ``q_3``'s word when group 3 needs positions 1 to 3
+       of ``q_0``'s, and a 64-bit held slot has lost element 9
+     - Minor
+     - Three elements are held for each of the four basis vector slots
+       (positions 1 to 3 of the slot's last word), costed under "Three
+       lanes"; reading the word again was costed and not taken
+     - Unit bench ``tb_beat_former`` (every interleave of up to four
+       vectors); bench runs
+   * - L3
+     - More is visible than the ID register: at four valid vectors the
+       output gives three beats 4 cycles apart and then none for 8
+       cycles, and with an empty mask a credit returns after 13 cycles
+     - Minor
+     - The interface restates the output beat pattern and the time a
+       beam and an iteration take (rule 7 under Jobs)
+     - Bench run ``workload`` (cycles a beam and an iteration)
+   * - L4
+     - Placed cells were given as about 69,000 from run 13's ratio only
+     - Minor
+     - "Three lanes" gives 67,200 to 71,400, from the ratios of run 16
+       and run 13, until three-lane placement measures it
+     - Trial synthesis and the first full pass
+   * - L5
+     - Lane regions sized as in run 15 (density 0.60, margin 1.25) need
+       about 125 um of the 76 um band for three lanes, more than the 95
+       um under the covariance macros
+     - Minor
+     - Regions span from under ``wgt1`` to under the basis macro, and are
+       taken only if a routed comparison confirms the gain
+     - The placement runs of release 1.3
+   * - M1
+     - A scaling pass splits groups 20 and 21: the word writes of groups
+       13 to 15 take the port in group 21's read slot, so group 20 issues
+       at 28 and group 21 at 31, and group 20's bypass at 32 takes word
+       14 from the capture. Elements 56 to 58 are written back as 60 to
+       62, in every vector of every iteration
+     - Serious
+     - Only the loops that take no basis write and no output credit
+       (projection coefficients, norms, Gram-Schmidt coefficients) use
+       the bypass. R Q, scaling, the updates and the pass-through read
+       word 15 with group 20 through the former register
+     - Bench runs (every iteration scales); unit bench
+       ``tb_beat_former`` (stalls between groups 20 and 21 of a former
+       loop)
+   * - M2
+     - The pass-through splits groups 20 and 21 under back-pressure:
+       group 20 needs no credit and group 21 does, so with ``out_tready``
+       low group 20's bypass takes word 14 and elements 60 to 62 come out
+       as 56 to 58, and every later beam of the job as well
+     - Serious
+     - As M1: the pass-through takes the last word through the former
+     - Bench runs ``review_order`` and ``framing`` (empty mask with
+       back-pressure)
+   * - M3
+     - The turnaround's start was ambiguous: the weight's word 15 is
+       read in every coefficient pass and ``v_j``'s in the norm and
+       earlier passes, and counted from ``q_i``'s word 15 the figure is 10
+     - Minor
+     - The read is the first of the formed vector's word 15 in the pass
+       that forms the coefficient; the basis operand's earlier read is
+       stated as allowed
+     - ``make turnaround`` (the monitor starts at that read)
+   * - M4
+     - The iteration figure added a cycle to each coefficient and
+       normalizer wait, which the rule that results and operands are both
+       one edge later does not allow (10 cycles too many)
+     - Minor
+     - 6,897 derived (about 6,900), with port writes moving it a few
+       cycles; the bench measures it
+     - Bench run ``workload``
+   * - M5
+     - The former estimate left out the basis held-slot select for the
+       former (96 bits at 4:1) and two of the three bypass sources on
+       ``x``
+     - Minor
+     - Estimate raised by 976 cells to 62,604 synthesized; the decision
+       does not change
+     - Trial synthesis of the three-lane RTL
+   * - M6
+     - Two release 1.2 baselines (67,840 and 69,070 cells) were both
+       called the freeze
+     - Minor
+     - "Three lanes" names 67,840 as the synthesis of ``8bebd47``, the
+       RTL of runs 16 and 17, and takes the decision against it
+     - Trial synthesis
+   * - M7
+     - The bypass path is not the four-lane path: lane 0's ``x``
+       multiplexer grows from 4 inputs to about 10, on a path that sets
+       the clock (no negative slack shown)
+     - Minor (risk)
+     - The bypass enters as the last select in front of the operand
+       registers; placed timing of the formers and the operand paths is
+       read at placement
+     - Placed timing at SS of release 1.3
+   * - M8
+     - The output pattern was off by one: beats leave at ``t``, ``t +
+       4``, ``t + 8`` and ``t + 16``, so 7 cycles carry no beat, not 8
+     - Minor
+     - The specification and the interface give the spacings 4, 4 and 8
+     - Bench run ``workload`` (output beat spacing is not checked by the
+       bench; the figure is derived)
+   * - M9
+     - Two wordings failed for some masks: the base from the weight "on
+       ``k`` = 0" (mask 0b1010 has no ``k`` = 0), and the spill and slot
+       loads without "last operation of the group" (at four vectors the
+       first operation would load the spill from a stale lane result)
+     - Minor
+     - Reworded: the base on the group's first operation, the word slots
+       and spill on the group's last operation
+     - Bench run ``review_basis`` (masks with gaps); unit bench
+       ``tb_result_beat``

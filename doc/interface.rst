@@ -265,13 +265,13 @@ Rules:
    counting beats still in its pipeline. When ``out_tready`` is held low,
    the projection job stops issuing at that count and resumes two cycles
    after a beat leaves, so no beat is lost or repeated. Back-pressure
-   changes no output value. With ``out_tready`` high, a beam at four
-   valid vectors comes out as three beats four cycles apart followed by
-   eight cycles without a beat, and a beam with an empty mask comes out
-   in bursts of at most four beats, a credit returning 13 cycles after
-   its beat was issued. A beam at four valid vectors takes about 192
-   cycles at the output and an iteration at four dimensions about
-   6,907, against 143 and 5,152 at four lanes.
+   changes no output value. With ``out_tready`` high, the beats of a
+   beam at four valid vectors leave 4, 4 and 8 cycles apart in turn,
+   and a beam with an empty mask comes out in bursts of at most four
+   beats, a credit returning 13 cycles after its beat was issued. A beam
+   at four valid vectors takes about 192 cycles at the output and an
+   iteration at four dimensions about 6,900, against 143 and 5,152 at
+   four lanes.
 
 Register ring
 -------------

@@ -345,11 +345,14 @@ therefore bypass the former register:
 - Group 21 goes from the held elements straight to lane 0's operand
   registers, one edge later, with zeros in lanes 1 and 2.
 
-Where each path reads one vector in a loop (projection coefficients,
-R Q, norms and scaling), groups 20 and 21 issue in
-consecutive cycles. Group 20 issues with no read, and word 15 is read
-with group 21, whose own elements need no new word. With ``s`` the
-edge on which the memory samples word 15's address:
+The loops that form a coefficient or a norm (projection coefficients,
+norms, Gram-Schmidt coefficients) take no basis write and no output
+credit, so nothing stalls them between groups 20 and 21, which issue
+in consecutive cycles. Group 20 issues with no read, and word 15 is read
+with group 21, whose own elements need no new word. The bypass enters
+as the last select in front of the operand registers. With ``s`` the
+edge on which the memory samples word 15's address, projection
+coefficients and norms run as follows:
 
 .. list-table::
    :header-rows: 1
@@ -400,19 +403,24 @@ with group 21:
    * - ``s + 9``
      - Coefficient at the lanes
 
-The update loops, which interleave vectors and form no coefficient,
-and the pass-through read word 15 with group 20 and take it through
-the former register, and group 21 of each vector comes from its held
-elements through the former register.
+Every other loop (R Q, scaling, the update loops and the pass-through)
+forms no coefficient or norm and may be stalled between groups by a
+basis write or by the output credits. These loops read word 15 with
+group 20 and take it through the former register, and group 21 of each
+vector comes from its held elements through the former register, so a
+stall between the two groups changes nothing.
 
 Coefficient turnaround. The turnaround is counted from the edge on
 which the memory samples the address of the first read of the last
 word of the vector whose coefficient is formed (edge 0) to the edge on
 which the rounded coefficient is registered at the lanes' update
 multipliers. That vector is the weight vector in a projection and
-``v_j`` in Gram-Schmidt. The finished basis vector that it is
-projected on (``q_k`` or ``q_i``) is not written in that phase and may
-be read earlier. Word 15 is read once. Both kinds take 9 cycles, the
+``v_j`` in Gram-Schmidt, and the read is the first of its word 15 in
+the pass that forms the coefficient (earlier passes, such as the
+coefficient passes of other vectors or the norm, read it too). The
+finished basis vector that it is projected on (``q_k`` or ``q_i``) is
+not written in that phase and may be read earlier, as ``q_i``'s word 15
+is. Word 15 is read once a pass. Both kinds take 9 cycles, the
 requirement's bound, so no stage is spare: a coefficient path that
 misses timing is fixed by placement, sizing or logic, never by a
 stage. The turnaround monitor measures both kinds in every bench run
@@ -518,9 +526,9 @@ issue register and takes its credit, with ``out_tready`` high:
 
 A credit therefore returns after ``V + 12`` cycles. Four valid vectors
 set the projection time: a group takes 4 cycles and three groups in
-four complete a word, so the output gives three beats 4 cycles apart
-and then none for 8 cycles, at most four beats in any 16 cycles, and
-the 4 entries never hold up the sequencer. With an empty mask a credit
+four complete a word, so the beats leave 4, 4 and 8 cycles apart in
+turn, at most four in any 16 cycles, and the 4 entries never hold up
+the sequencer. With an empty mask a credit
 returns after 13 cycles, and the weights pass through in bursts of at
 most four beats. Iteration jobs send no output beats.
 
@@ -533,7 +541,7 @@ four valid dimensions.
 - Projection beam: 4 x 22 coefficient operations (``x`` weight, ``y``
   conjugated basis), then, once ``c_3`` is at the lanes, 22 x 4 update
   operations (``x`` basis ``q_k``, ``y`` = ``c_k``, base from the weight
-  on ``k = 0``), 176 operations.
+  on the group's first operation), 176 operations.
 - R Q: ``k`` outer, row ``r``, group ``g`` inner, one operation each
   (``x`` covariance row ``r``, ``y`` basis ``q_k``). A word of ``v_k``
   (four rows) is written every 88 cycles: 5,632 operations and 64
@@ -569,7 +577,7 @@ read at most 213 cycles a beam and 7,466 an iteration.
      - 213
    * - One iteration, four dimensions
      - 5,152 = 4,656 operations + 496 other cycles
-     - 6,390 operations + 517 = 6,907
+     - 6,390 operations + 507 = 6,897
      - 7,466
    * - Coefficient turnaround
      - 8 (projection), 9 (Gram-Schmidt)
@@ -579,10 +587,12 @@ read at most 213 cycles a beam and 7,466 an iteration.
 The operations of an iteration are 5,632 of R Q, 154 of norms, 154 of
 scaling, 252 cycles of six coefficients and 198 of updates. The other
 cycles are those of four lanes (port writes, job start, waits, drains
-and the interrupt), plus one for each of the 21 waits for a result
-(seven normalizer waits, three coefficient waits and 11 drains of the
-pipeline and its writes). The projection gains one cycle on the way to
-the output port. The bench measures both figures.
+and the interrupt), plus one for each of the 11 drains of the pipeline
+and its writes. The waits for a coefficient or a scale do not grow,
+because the result and the operand registers are both one edge later.
+Port writes fall on other cycles of a pass than at four lanes, which
+moves the figure by a few cycles either way. The projection gains one
+cycle on the way to the output port. The bench measures both figures.
 
 Memories
 --------
@@ -734,11 +744,12 @@ only where the unit gate would.
      - The path's read at edge 2, on the basis path for vector ``v`` only
    * - Result word ``g_slot[i].u_clock_gate``
      - Word slot ``i`` (32 bits)
-     - The slot's load from a lane or the spill, its R Q element load,
-       or ``pattern_load``
+     - The slot's load from a lane or the spill by the last operation of
+       a group, its R Q element load, or ``pattern_load``
    * - Result word ``u_spill_clock_gate``
      - Spill register (64 bits)
-     - A group that spills (``4m + 1`` and ``4m + 2``) at edge 8
+     - The last operation of a group that spills (``4m + 1`` and
+       ``4m + 2``) at edge 8
    * - Coefficient rounding ``u_value_clock_gate``
      - ``value``, ``saturated``
      - ``load``
@@ -887,11 +898,14 @@ The requirements accept 3 to 6 lanes (``LANES``) and set the cycle
 targets at four. ``LANES`` is set to the count in that range that comes
 nearest the estimate, and the planned size is corrected at that count.
 Three lanes are nearest. They meet both cycle bounds (192 cycles a beam
-and 6,907 an iteration, derived under "Schedules", against 213 and
+and about 6,900 an iteration, derived under "Schedules", against 213 and
 7,466) and the turnaround at its bound of 9 with no spare stage.
 
 The estimate starts from the flow's synthesis of commit ``8bebd47``
-(67,840 cells, the release 1.2 freeze):
+(67,840 cells), the RTL of release 1.2 with one gate level, which runs
+16 and 17 built. The 69,070 cells above are the earlier freeze at
+``2156d88`` that set release 1.2's outline. The decision below is
+taken against 67,840:
 
 .. list-table::
    :header-rows: 1
@@ -913,13 +927,13 @@ The estimate starts from the flow's synthesis of commit ``8bebd47``
      - 55,012
      -
    * - Beat and word formers
-     - +6,616
+     - +7,592
      - Estimate below
    * - Three lanes, synthesized
-     - 61,628
+     - 62,604
      -
    * - Three lanes, placed
-     - 66,200 to 70,300
+     - 67,200 to 71,400
      - Ratios of run 16 (72,864 placed to 67,840 synthesized, 1.074)
        and run 13 (78,799 to 69,070, 1.14)
 
@@ -945,15 +959,17 @@ about 2 cells a bit.
    * - Element select for each lane, three paths
      - 288 at 4:1
      - 2,160
-   * - Basis held-slot select
-     - 64 at 4:1
-     - 480
+   * - Basis held-slot select, for the former and for group 21's
+       ``x`` and ``y``
+     - 160 at 4:1
+     - 1,200
    * - Zero fill of lanes 1 and 2, three paths
      - 192
      - 192
-   * - Bypass and last-group inputs on ``x`` and ``y``, three lanes
-     - 384
-     - 768
+   * - Bypass inputs (three sources on ``x``, one on ``y``) and
+       group 21's inputs on lane 0
+     - 512
+     - 1,024
    * - Spill register
      - 64 register
      - 128
@@ -965,10 +981,10 @@ about 2 cells a bit.
      - 200
    * - Total
      -
-     - 6,616
+     - 7,592
 
-Three lanes save about 6,200 synthesized cells (9%) and place about
-66,000 to 70,000, still above 50,000. Placing 50,000 cells would need
+Three lanes save about 5,200 synthesized cells (8%) and place about
+67,000 to 71,000, still above 50,000. Placing 50,000 cells would need
 about 43,800 synthesized at run 13's ratio, which no lane count in the
 accepted range reaches, because each lane is about 12,600. Trial
 synthesis of the three-lane RTL decides: if it is not smaller than
