@@ -476,17 +476,20 @@ register for the next word:
      - No
    * - 21
      - 3 from lane 0
-     - Unchanged
+     - Lanes 1, 2 (zeros, never read)
      - Word 15
 
-A word is complete on 16 of the 22 groups. Basis writes and output
+Group 21 loads like a group ``4m + 1``. A word is complete on 16 of the
+22 groups. Its push into the output FIFO comes with the lane load of
+its last group, so the word and its valid flag are registered on the
+same edge. Basis writes and output
 beats stay whole words, so the output FIFO, the output port and the
 basis port do not change. A complete word is written to the basis
 port in the cycle after it is registered (scaling and update) or
 pushed into the output FIFO (projection). The slots of a word that is
 not yet complete keep their values until the group that completes it.
-R Q results do not pass the word former: the element of each row is
-collected into its slot at edge 9, as at four lanes.
+R Q results do not pass the word former: the element of row ``r`` is
+collected into slot ``r mod 4`` at edge 9, as at four lanes.
 
 Basis port. The basis memory has one port. A write of a result word
 takes the port in the cycle after the word is ready, and the sequencer
