@@ -4,10 +4,11 @@
     "rtl/cnb.sv",
     "rtl/cnb_accumulator.sv",
     "rtl/cnb_basis_store.sv",
+    "rtl/cnb_beat_former.sv",
     "rtl/cnb_clock_gate.sv",
     "rtl/cnb_cmul.sv",
     "rtl/cnb_coef_round.sv",
-    "rtl/cnb_compress_4to2.sv",
+    "rtl/cnb_compress_3to2.sv",
     "rtl/cnb_cov_store.sv",
     "rtl/cnb_job_queue.sv",
     "rtl/cnb_lane.sv",

@@ -1,6 +1,6 @@
 // Gulbene-CNB interference nulling beamformer, top level.
 module cnb #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
@@ -44,10 +44,9 @@ module cnb #(
   output logic [16:0]  scan_out
 );
 
-  // A beat of four elements is one memory word only at four lanes. Three
-  // lanes would need a beat former on the read and write paths.
-  if (LANES != 4) begin : g_lanes_check
-    $error("cnb supports LANES = 4 only");
+  // The beat and word formers turn words of four elements into groups of three and back.
+  if (LANES != 3) begin : g_lanes_check
+    $error("cnb supports LANES = 3 only");
   end
 
   // OUTPUT FIFO DEPTH
@@ -123,10 +122,37 @@ module cnb #(
   logic [127:0] cov_read_data;
   logic [127:0] wgt_read_data;
   logic [127:0] basis_read_data;
+  logic         cov_read_new;
+  logic         wgt_read_new;
+  logic         basis_read_new;
+  logic [1:0]   basis_read_slot;
+
+  logic         cov_group_load;
+  logic         weight_group_load;
+  logic         basis_group_load;
+  logic [2:0]   group_pattern;
+  logic [1:0]   basis_group_slot;
+  logic [95:0]  cov_group;
+  logic [95:0]  cov_bypass;
+  logic [31:0]  cov_tail;
+  logic [95:0]  weight_group;
+  logic [95:0]  weight_bypass;
+  logic [31:0]  weight_tail;
+  logic [95:0]  basis_group;
+  logic [95:0]  basis_bypass;
+  logic [127:0] basis_tail;
+  logic [95:0]  cov_stored;
+  logic [95:0]  weight_stored;
+  logic [95:0]  basis_x_stored;
+  logic [95:0]  basis_y_stored;
 
   logic         lane_valid;
-  logic [1:0]   lane_x_select;
-  logic [1:0]   lane_y_select;
+  logic [6:0]   lane_x_select;
+  logic [3:0]   lane_y_select;
+  logic         lane_x_tail;
+  logic         lane_y_tail;
+  logic [1:0]   lane_x_slot;
+  logic [1:0]   lane_y_slot;
   logic         lane_conj;
   logic [1:0]   lane_coef_index;
   logic [1:0]   lane_base_select;
@@ -158,7 +184,8 @@ module cnb #(
   logic [4:0]   scale_shift;
   logic         scale_zero;
 
-  logic         beat_load;
+  logic         lane_load;
+  logic [1:0]   lane_pattern;
   logic         output_push;
   logic         output_last;
   logic         coef_load;
@@ -265,7 +292,8 @@ module cnb #(
     .read          (cov_read),
     .read_bank     (cov_bank),
     .read_address  (cov_address),
-    .read_data     (cov_read_data)
+    .read_data     (cov_read_data),
+    .read_new      (cov_read_new)
   );
 
   cnb_weight_store u_weight_store (
@@ -279,7 +307,8 @@ module cnb #(
     .read          (wgt_read),
     .read_buffer   (wgt_buffer),
     .read_address  (wgt_address),
-    .read_data     (wgt_read_data)
+    .read_data     (wgt_read_data),
+    .read_new      (wgt_read_new)
   );
 
   cnb_basis_store u_basis_store (
@@ -290,8 +319,64 @@ module cnb #(
     .write       (basis_write),
     .address     (basis_address),
     .write_data  (beat),
-    .read_data   (basis_read_data)
+    .read_data   (basis_read_data),
+    .read_new    (basis_read_new),
+    .read_slot   (basis_read_slot)
   );
+
+  // BEAT FORMERS
+  cnb_beat_former #(.SLOTS(1)) u_cov_former (
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .test_enable   (scan_en),
+    .word          (cov_read_data),
+    .word_new      (cov_read_new),
+    .word_slot     (2'd0),
+    .group_load    (cov_group_load),
+    .group_pattern (group_pattern),
+    .group_slot    (2'd0),
+    .group         (cov_group),
+    .bypass        (cov_bypass),
+    .tail          (cov_tail)
+  );
+
+  cnb_beat_former #(.SLOTS(1)) u_weight_former (
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .test_enable   (scan_en),
+    .word          (wgt_read_data),
+    .word_new      (wgt_read_new),
+    .word_slot     (2'd0),
+    .group_load    (weight_group_load),
+    .group_pattern (group_pattern),
+    .group_slot    (2'd0),
+    .group         (weight_group),
+    .bypass        (weight_bypass),
+    .tail          (weight_tail)
+  );
+
+  cnb_beat_former #(.SLOTS(4)) u_basis_former (
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .test_enable   (scan_en),
+    .word          (basis_read_data),
+    .word_new      (basis_read_new),
+    .word_slot     (basis_read_slot),
+    .group_load    (basis_group_load),
+    .group_pattern (group_pattern),
+    .group_slot    (basis_group_slot),
+    .group         (basis_group),
+    .bypass        (basis_bypass),
+    .tail          (basis_tail)
+  );
+
+  // LAST ELEMENT
+  // Group 21 takes lane 0 from a held element and zeros in lanes 1 and 2. The select sits on
+  // register outputs, away from the bypass from the read captures.
+  assign cov_stored = lane_x_tail ? {64'd0, cov_tail} : cov_group;
+  assign weight_stored = lane_x_tail ? {64'd0, weight_tail} : weight_group;
+  assign basis_x_stored = lane_x_tail ? {64'd0, basis_tail[32*lane_x_slot +: 32]} : basis_group;
+  assign basis_y_stored = lane_y_tail ? {64'd0, basis_tail[32*lane_y_slot +: 32]} : basis_group;
 
   // SEQUENCER
   cnb_sequencer #(.OUTPUT_DEPTH(OUTPUT_DEPTH)) u_sequencer (
@@ -318,9 +403,18 @@ module cnb #(
     .wgt_read                (wgt_read),
     .wgt_buffer              (wgt_buffer),
     .wgt_address             (wgt_address),
+    .cov_group_load          (cov_group_load),
+    .weight_group_load       (weight_group_load),
+    .basis_group_load        (basis_group_load),
+    .group_pattern           (group_pattern),
+    .basis_group_slot        (basis_group_slot),
     .lane_valid              (lane_valid),
     .lane_x_select           (lane_x_select),
     .lane_y_select           (lane_y_select),
+    .lane_x_tail             (lane_x_tail),
+    .lane_y_tail             (lane_y_tail),
+    .lane_x_slot             (lane_x_slot),
+    .lane_y_slot             (lane_y_slot),
     .lane_conj               (lane_conj),
     .lane_coef_index         (lane_coef_index),
     .lane_base_select        (lane_base_select),
@@ -339,7 +433,8 @@ module cnb #(
     .norm_lead               (norm_lead),
     .scale_valid             (scale_valid),
     .scale_zero              (scale_zero),
-    .beat_load               (beat_load),
+    .lane_load               (lane_load),
+    .lane_pattern            (lane_pattern),
     .output_push             (output_push),
     .output_last             (output_last),
     .coef_load               (coef_load),
@@ -380,9 +475,13 @@ module cnb #(
       .update_first    (lane_update_first),
       .update_last     (lane_update_last),
       .update_scale    (lane_update_scale),
-      .cov_element     (cov_read_data[32*i +: 32]),
-      .weight_element  (wgt_read_data[32*i +: 32]),
-      .basis_element   (basis_read_data[32*i +: 32]),
+      .cov_stored      (cov_stored[32*i +: 32]),
+      .cov_bypass      (cov_bypass[32*i +: 32]),
+      .weight_stored   (weight_stored[32*i +: 32]),
+      .weight_bypass   (weight_bypass[32*i +: 32]),
+      .basis_x_stored  (basis_x_stored[32*i +: 32]),
+      .basis_y_stored  (basis_y_stored[32*i +: 32]),
+      .basis_bypass    (basis_bypass[32*i +: 32]),
       .coef_load       (coef_load),
       .coef_load_index (coef_index),
       .coef_value      (coef_value),
@@ -445,12 +544,13 @@ module cnb #(
     .zero         (scale_zero)
   );
 
-  // RESULT BEAT
+  // RESULT WORD
   cnb_result_beat #(.LANES(LANES)) u_result_beat (
     .clk           (core_clk),
     .reset         (core_reset),
     .test_enable   (scan_en),
-    .lane_load     (beat_load),
+    .lane_load     (lane_load),
+    .lane_pattern  (lane_pattern),
     .lane_results  (lane_results),
     .element_load  (element_load),
     .element_slot  (element_slot),
@@ -484,9 +584,9 @@ module cnb #(
   assign scan_out = 17'd0;
 
   // TURNAROUND CHECKS
-  // Both bounds count edges from the one on which the memory samples the
-  // address of the vector's last beat to the one that registers the result
-  // at the lanes.
+  // Both bounds count edges from the one on which the memory samples the address of the first
+  // read of the formed vector's last word (the weight vector in a projection, v_j in
+  // Gram-Schmidt, the normed vector) to the one that registers the result at the lanes.
   logic       coef_open;
   logic [4:0] coef_age;
   logic       scale_open;
@@ -523,11 +623,11 @@ module cnb #(
       assert (!coef_load || (coef_open && coef_age + 5'd1 <= 5'd9))
         else $error("coefficient turnaround above 9 cycles");
       assert (!coef_open || coef_age + 5'd1 <= 5'd9)
-        else $error("coefficient not at the lanes 9 cycles after its last read");
+        else $error("coefficient not at the lanes 9 cycles after the read of its last word");
       assert (!scale_valid || (scale_open && scale_age + 5'd1 <= 5'd14))
         else $error("normalizer turnaround above 14 cycles");
       assert (!scale_open || scale_age + 5'd1 <= 5'd14)
-        else $error("scale not at the lanes 14 cycles after the last norm read");
+        else $error("scale not at the lanes 14 cycles after the read of the last word");
     end
   end
 

@@ -14,12 +14,14 @@ module cnb_cov_store (
   input  logic         read,
   input  logic [1:0]   read_bank,
   input  logic [7:0]   read_address,
-  output logic [127:0] read_data       // stage 1, from the capture registers
+  output logic [127:0] read_data,      // stage 1, from the capture registers
+  output logic         read_new         // read_data took a new word at the last edge
 );
 
   logic [511:0] captured;
   logic [1:0]   bank_sampled;           // bank read at edge 0
   logic [1:0]   bank_captured;          // bank captured at edge 1
+  logic [3:0]   bank_sampled_read;
 
   // BANKS
   for (genvar i = 0; i < 4; i++) begin : g_bank
@@ -68,6 +70,7 @@ module cnb_cov_store (
     end
 
     assign captured[128*i +: 128] = capture;
+    assign bank_sampled_read[i] = read_sampled;
 
     // The stream input owns the banks only while no job reads them, so a
     // collision means the covariance lock failed.
@@ -84,11 +87,13 @@ module cnb_cov_store (
     if (reset) begin
       bank_sampled <= 2'd0;
       bank_captured <= 2'd0;
+      read_new <= 1'b0;
     end else begin
       if (read) begin
         bank_sampled <= read_bank;
       end
       bank_captured <= bank_sampled;
+      read_new <= bank_sampled_read != 4'd0;
     end
   end
 

@@ -5,10 +5,10 @@ module cnb_lane (
   input  logic               reset,
   input  logic               test_enable,     // scan_en
 
-  // OPERATION AT STAGE 1
+  // OPERATION AT STAGE 2
   input  logic               valid,
-  input  logic [1:0]         x_select,        // 0 covariance, 1 weight, 2 basis, 3 hold
-  input  logic [1:0]         y_select,        // 0 basis, 1 coefficient, 2 scale, 3 zero
+  input  logic [6:0]         x_select,        // one-hot, X_* below
+  input  logic [3:0]         y_select,        // one-hot, Y_* below, none for zero
   input  logic               conj,
   input  logic [1:0]         coef_index,
   input  logic [1:0]         base_select,     // 0 zero, 1 weight, 2 basis
@@ -17,12 +17,18 @@ module cnb_lane (
   input  logic               update_first,
   input  logic               update_last,
   input  logic               update_scale,
-  input  logic [31:0]        cov_element,
-  input  logic [31:0]        weight_element,
-  input  logic [31:0]        basis_element,
+
+  // ELEMENTS OF THIS LANE
+  input  logic [31:0]        cov_stored,      // former register or held element
+  input  logic [31:0]        cov_bypass,      // read capture
+  input  logic [31:0]        weight_stored,
+  input  logic [31:0]        weight_bypass,
+  input  logic [31:0]        basis_x_stored,
+  input  logic [31:0]        basis_y_stored,
+  input  logic [31:0]        basis_bypass,
 
   // BROADCASTS
-  input  logic               coef_load,       // registered here at edge 8
+  input  logic               coef_load,       // registered here at edge 9
   input  logic [1:0]         coef_load_index,
   input  logic [31:0]        coef_value,
   input  logic               scale_load,
@@ -30,17 +36,22 @@ module cnb_lane (
   input  logic [4:0]         scale_shift,
 
   // RESULTS
-  output logic signed [32:0] product_re,      // edge 4
+  output logic signed [32:0] product_re,      // edge 5
   output logic signed [32:0] product_im,
-  output logic [31:0]        result           // edge 6, Q in the high half
+  output logic [31:0]        result           // edge 7, Q in the high half
 );
 
-  localparam logic [1:0] X_COV = 2'd0;
-  localparam logic [1:0] X_WEIGHT = 2'd1;
-  localparam logic [1:0] X_BASIS = 2'd2;
-  localparam logic [1:0] Y_BASIS = 2'd0;
-  localparam logic [1:0] Y_COEF = 2'd1;
-  localparam logic [1:0] Y_SCALE = 2'd2;
+  localparam int X_COV_STORED = 0;
+  localparam int X_COV_BYPASS = 1;
+  localparam int X_WEIGHT_STORED = 2;
+  localparam int X_WEIGHT_BYPASS = 3;
+  localparam int X_BASIS_STORED = 4;
+  localparam int X_BASIS_BYPASS = 5;
+  localparam int X_HOLD = 6;
+  localparam int Y_BASIS_STORED = 0;
+  localparam int Y_BASIS_BYPASS = 1;
+  localparam int Y_COEF = 2;
+  localparam int Y_SCALE = 3;
   localparam logic [1:0] BASE_WEIGHT = 2'd1;
   localparam logic [1:0] BASE_BASIS = 2'd2;
 
@@ -56,13 +67,15 @@ module cnb_lane (
   logic [31:0]        y;
   logic               conj_operand;
 
+  // The stage numbers in these names are those of the four-lane pipeline, one below the
+  // stage each register now holds, and are kept because the gate tables name them.
   logic [31:0]        base_stage2;
   logic [31:0]        base_stage3;
   logic [31:0]        base_stage4;
-  logic [3:0]         valid_stage;            // stages 2 to 5
-  logic [2:0]         first_stage;            // stages 2 to 4
-  logic [3:0]         last_stage;             // stages 2 to 5
-  logic [2:0]         scale_stage;            // stages 2 to 4
+  logic [3:0]         valid_stage;            // stages 3 to 6
+  logic [2:0]         first_stage;            // stages 3 to 5
+  logic [3:0]         last_stage;             // stages 3 to 6
+  logic [2:0]         scale_stage;            // stages 3 to 5
   logic [4:0]         round_stage2;
   logic [4:0]         round_stage3;
   logic [4:0]         round_stage4;
@@ -140,33 +153,29 @@ module cnb_lane (
   end
 
   // OPERAND SELECT
-  always_comb begin
-    case (x_select)
-      X_COV: x_next = cov_element;
-      X_WEIGHT: x_next = weight_element;
-      X_BASIS: x_next = basis_element;
-      default: x_next = hold;
-    endcase
-  end
+  // The selects are one-hot from registers, so the read captures pass one AND-OR level here.
+  assign x_next = ({32{x_select[X_COV_STORED]}} & cov_stored)
+                | ({32{x_select[X_COV_BYPASS]}} & cov_bypass)
+                | ({32{x_select[X_WEIGHT_STORED]}} & weight_stored)
+                | ({32{x_select[X_WEIGHT_BYPASS]}} & weight_bypass)
+                | ({32{x_select[X_BASIS_STORED]}} & basis_x_stored)
+                | ({32{x_select[X_BASIS_BYPASS]}} & basis_bypass)
+                | ({32{x_select[X_HOLD]}} & hold);
 
-  always_comb begin
-    case (y_select)
-      Y_BASIS: y_next = basis_element;
-      Y_COEF: y_next = coefficients[coef_index];
-      Y_SCALE: y_next = {16'd0, mantissa};
-      default: y_next = 32'd0;
-    endcase
-  end
+  assign y_next = ({32{y_select[Y_BASIS_STORED]}} & basis_y_stored)
+                | ({32{y_select[Y_BASIS_BYPASS]}} & basis_bypass)
+                | ({32{y_select[Y_COEF]}} & coefficients[coef_index])
+                | ({32{y_select[Y_SCALE]}} & {16'd0, mantissa});
 
   always_comb begin
     case (base_select)
-      BASE_WEIGHT: base_next = weight_element;
-      BASE_BASIS: base_next = basis_element;
+      BASE_WEIGHT: base_next = weight_stored;
+      BASE_BASIS: base_next = basis_x_stored;
       default: base_next = 32'd0;
     endcase
   end
 
-  // OPERAND REGISTERS, EDGE 2
+  // OPERAND REGISTERS, EDGE 3
   assign hold_clock_enable = (clock_enable && valid && hold_load) || reset;
 
   cnb_clock_gate u_hold_clock_gate (
@@ -177,7 +186,7 @@ module cnb_lane (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= basis_element;
+    hold <= basis_x_stored;
   end
 
   assign operand_clock_enable = (clock_enable && valid) || reset;
@@ -220,7 +229,7 @@ module cnb_lane (
     round_stage5 <= round_stage4;
   end
 
-  // COMPLEX PRODUCT, EDGES 3 AND 4
+  // COMPLEX PRODUCT, EDGES 4 AND 5
   cnb_cmul u_cmul (
     .clk    (lane_clk),
     .enable (1'b1),
@@ -233,7 +242,7 @@ module cnb_lane (
     .p_im   (product_im)
   );
 
-  // UPDATE SUM, EDGE 5
+  // UPDATE SUM, EDGE 6
   assign base_term_re = {{4{base_stage4[15]}}, base_stage4[15:0], 15'd0};
   assign base_term_im = {{4{base_stage4[31]}}, base_stage4[31:16], 15'd0};
   assign start_re = first_stage[2] ? base_term_re : sum_re;
@@ -271,7 +280,7 @@ module cnb_lane (
     sum_im <= sum_next_im;
   end
 
-  // ROUND AND SATURATE, EDGE 6
+  // ROUND AND SATURATE, EDGE 7
   cnb_round_sat #(.WIDTH(35)) u_round_re (
     .value     (sum_re),
     .shift     (round_stage5),

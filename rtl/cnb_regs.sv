@@ -1,6 +1,6 @@
 // Ring register file with the configuration and status crossings to the core clock.
 module cnb_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        ring_clk,
   input  logic        ring_reset,

@@ -33,10 +33,21 @@ module cnb_sequencer (
   output logic        wgt_buffer,
   output logic [7:0]  wgt_address,
 
-  // LANES, STAGE 1
+  // FORMERS, STAGE 1
+  output logic        cov_group_load,
+  output logic        weight_group_load,
+  output logic        basis_group_load,
+  output logic [2:0]  group_pattern,
+  output logic [1:0]  basis_group_slot,
+
+  // LANES, STAGE 2
   output logic        lane_valid,
-  output logic [1:0]  lane_x_select,
-  output logic [1:0]  lane_y_select,
+  output logic [6:0]  lane_x_select,
+  output logic [3:0]  lane_y_select,
+  output logic        lane_x_tail,
+  output logic        lane_y_tail,
+  output logic [1:0]  lane_x_slot,
+  output logic [1:0]  lane_y_slot,
   output logic        lane_conj,
   output logic [1:0]  lane_coef_index,
   output logic [1:0]  lane_base_select,
@@ -60,8 +71,9 @@ module cnb_sequencer (
   input  logic        scale_valid,
   input  logic        scale_zero,
 
-  // RESULT BEAT AND BROADCAST
-  output logic        beat_load,
+  // RESULT WORD AND BROADCAST
+  output logic        lane_load,
+  output logic [1:0]  lane_pattern,
   output logic        output_push,
   output logic        output_last,
   output logic        coef_load,
@@ -71,7 +83,7 @@ module cnb_sequencer (
   output logic        pattern_load,
   output logic [3:0]  pattern_signs,
 
-  // TURNAROUND TRACKING, LAST BEAT IN THE ISSUE REGISTER
+  // TURNAROUND TRACKING, FIRST READ OF THE FORMED VECTOR'S LAST WORD IN THE ISSUE REGISTER
   output logic        issue_coef_last,
   output logic        issue_norm_last,
 
@@ -122,12 +134,21 @@ module cnb_sequencer (
   localparam logic [1:0] BASE_ZERO = 2'd0;
   localparam logic [1:0] BASE_WEIGHT = 2'd1;
   localparam logic [1:0] BASE_BASIS = 2'd2;
+  localparam logic [1:0] ROUTE_GROUP = 2'd0;
+  localparam logic [1:0] ROUTE_BYPASS = 2'd1;
+  localparam logic [1:0] ROUTE_TAIL = 2'd2;
   localparam logic [1:0] KIND_COEF = 2'd0;
   localparam logic [1:0] KIND_RQ = 2'd1;
   localparam logic [1:0] KIND_NORM = 2'd2;
 
-  // Coefficient k is at the lanes 9 edges after its last operation enters the
-  // issue register, so an operation that reads it may enter 7 edges after.
+  // GROUPS
+  localparam logic [4:0] GROUP_BYPASS = 5'd20;
+  localparam logic [4:0] GROUP_LAST = 5'd21;
+  localparam logic [2:0] PATTERN_LAST = 3'd4;
+
+  // Coefficient k is at the lanes 10 edges after its last operation enters the
+  // issue register and an operation loads its operands 4 edges after it enters,
+  // so an operation that reads the coefficient may enter 7 edges after.
   localparam logic [2:0] COEF_WAIT = 3'd6;
 
   // A first norm below 4096 leaves too few significant bits for a direction.
@@ -153,7 +174,7 @@ module cnb_sequencer (
   logic [3:0]  last_iteration;
   logic [3:0]  iteration;
   logic [3:0]  beam;
-  logic [3:0]  beat;
+  logic [4:0]  group;                   // counts words in the pattern loop
   logic [5:0]  row;
   logic [1:0]  vector;                  // k in projection and R Q, i in Gram-Schmidt
   logic [1:0]  target;                  // j in Gram-Schmidt
@@ -200,6 +221,21 @@ module cnb_sequencer (
   logic [15:0] lfsr_3;
   logic [15:0] lfsr_4;
 
+  // GROUP HELPERS
+  logic [1:0]  group_phase;             // group mod 4
+  logic [4:0]  word_position;           // word of the group's first element
+  logic [3:0]  read_word;
+  logic [3:0]  done_word;               // word that the group completes
+  logic        group_first;
+  logic        group_bypass;
+  logic        group_last;
+  logic        group_completes;
+  logic        former_read;             // the group reads a word, update loops
+  logic        loop_read;               // the group reads a word, single-vector loops
+  logic [1:0]  loop_route;
+  logic [2:0]  former_pattern;
+  logic [4:0]  group_next;
+
   // PROPOSED OPERATION
   logic        op_valid;
   logic        op_lane;
@@ -209,7 +245,11 @@ module cnb_sequencer (
   logic        op_cov_read;
   logic        op_wgt_read;
   logic [1:0]  op_x_select;
+  logic [1:0]  op_x_route;
   logic [1:0]  op_y_select;
+  logic [1:0]  op_y_route;
+  logic        op_y_other;              // y from the vector, x from the target
+  logic        op_bypass;               // the next operation must follow at once
   logic        op_conj;
   logic [1:0]  op_base_select;
   logic        op_hold_load;
@@ -227,13 +267,21 @@ module cnb_sequencer (
   logic        op_output_push;
   logic        op_output_last;
   logic        op_take_credit;
+  logic        port_free;
   logic        accept;
   logic        pop;
 
   // ISSUE REGISTER
   logic        issue_valid;
   logic [1:0]  issue_x_select;
+  logic [1:0]  issue_x_route;
   logic [1:0]  issue_y_select;
+  logic [1:0]  issue_y_route;
+  logic [2:0]  issue_group_pattern;
+  logic [1:0]  issue_basis_slot;
+  logic [1:0]  issue_y_slot;
+  logic [1:0]  issue_word_pattern;
+  logic        issue_bypass;
   logic        issue_conj;
   logic [1:0]  issue_coef_index;
   logic [1:0]  issue_base_select;
@@ -258,6 +306,7 @@ module cnb_sequencer (
   logic        rq_write_due;
   logic [7:0]  rq_write_address;
   logic        write_due;
+  logic        write_due_next;
   logic        write_pending;
   logic        pipeline_empty;
 
@@ -310,6 +359,24 @@ module cnb_sequencer (
   assign lfsr_4 = lfsr_step(lfsr_3);
   assign pattern_signs = {lfsr_4[0], lfsr_3[0], lfsr_2[0], lfsr_1[0]};
 
+  // GROUP HELPERS
+  // Group g starts at element 3g, at word position g mod 4 of word 3(g div 4) + g mod 4 when
+  // g mod 4 < 3. Groups 4m + 3 and 21 read no word in the update loops. The single-vector loops
+  // read word 15 with group 21 and none with group 20, which takes word 15 from its capture.
+  assign group_phase = group[1:0];
+  assign word_position = {group[4:2], 1'b0} + {2'd0, group[4:2]} + {3'd0, group[1:0]};
+  assign group_first = group == 5'd0;
+  assign group_bypass = group == GROUP_BYPASS;
+  assign group_last = group == GROUP_LAST;
+  assign read_word = group_last ? 4'd15 : word_position[3:0];
+  assign done_word = 4'(word_position - 5'd1);
+  assign group_completes = group_phase != 2'd0;
+  assign former_read = group_phase != 2'd3 && !group_last;
+  assign loop_read = (group_phase != 2'd3 && !group_bypass) || group_last;
+  assign loop_route = group_bypass ? ROUTE_BYPASS : group_last ? ROUTE_TAIL : ROUTE_GROUP;
+  assign former_pattern = group_last ? PATTERN_LAST : {1'b0, group_phase};
+  assign group_next = group_last ? 5'd0 : group + 5'd1;
+
   // OPERATION PROPOSAL
   always_comb begin
     op_valid = 1'b0;
@@ -320,7 +387,11 @@ module cnb_sequencer (
     op_cov_read = 1'b0;
     op_wgt_read = 1'b0;
     op_x_select = X_BASIS;
+    op_x_route = ROUTE_GROUP;
     op_y_select = Y_ZERO;
+    op_y_route = ROUTE_GROUP;
+    op_y_other = 1'b0;
+    op_bypass = 1'b0;
     op_conj = 1'b0;
     op_base_select = BASE_ZERO;
     op_hold_load = 1'b0;
@@ -329,12 +400,12 @@ module cnb_sequencer (
     op_update_last = 1'b0;
     op_update_scale = 1'b0;
     op_acc_enable = 1'b0;
-    op_acc_first = beat == 4'd0;
-    op_acc_last = beat == 4'd15;
+    op_acc_first = group_first;
+    op_acc_last = group_last;
     op_acc_kind = KIND_COEF;
     op_dest_index = vector;
     op_result_write = 1'b0;
-    op_result_address = {1'b0, next_half, target, beat};
+    op_result_address = {1'b0, next_half, target, done_word};
     op_output_push = 1'b0;
     op_output_last = 1'b0;
     op_take_credit = 1'b0;
@@ -343,32 +414,35 @@ module cnb_sequencer (
       PROJ_COEF: begin
         op_valid = 1'b1;
         op_lane = 1'b1;
-        op_basis_read = 1'b1;
-        op_basis_address = {1'b0, projection_half, vector, beat};
-        op_wgt_read = 1'b1;
+        op_bypass = group_bypass;
+        op_basis_read = loop_read;
+        op_basis_address = {1'b0, projection_half, vector, read_word};
+        op_wgt_read = loop_read;
         op_x_select = X_WEIGHT;
+        op_x_route = loop_route;
         op_y_select = Y_BASIS;
+        op_y_route = loop_route;
         op_conj = 1'b1;
         op_acc_enable = 1'b1;
       end
 
       PROJ_UPDATE: begin
         op_lane = 1'b1;
-        op_wgt_read = projection_first_vector;
-        op_base_select = BASE_WEIGHT;
+        op_wgt_read = projection_first_vector && former_read;
+        op_base_select = projection_first_vector ? BASE_WEIGHT : BASE_ZERO;
         op_update = 1'b1;
         op_update_first = projection_first_vector;
         op_update_last = projection_last;
-        op_output_push = projection_last;
-        op_output_last = projection_last && beam == 4'd15 && beat == 4'd15;
-        op_take_credit = projection_first_vector;
+        op_output_push = projection_last && group_completes;
+        op_output_last = projection_last && beam == 4'd15 && group_last;
+        op_take_credit = projection_first_vector && group_completes;
         if (projection_mask == 4'd0) begin
-          op_valid = credits != '0;
+          op_valid = !op_take_credit || credits != '0;
           op_x_select = X_WEIGHT;
         end else begin
-          op_valid = vector_coef_ready && (!projection_first_vector || credits != '0);
-          op_basis_read = 1'b1;
-          op_basis_address = {1'b0, projection_half, vector, beat};
+          op_valid = vector_coef_ready && (!op_take_credit || credits != '0);
+          op_basis_read = former_read;
+          op_basis_address = {1'b0, projection_half, vector, read_word};
           op_y_select = Y_COEF;
         end
       end
@@ -376,30 +450,36 @@ module cnb_sequencer (
       ITER_PATTERN: begin
         op_valid = !start_mask[{current, vector}];
         op_pattern = 1'b1;
-        op_basis_address = {1'b0, current, vector, beat};
+        op_basis_address = {1'b0, current, vector, group[3:0]};
       end
 
       ITER_RQ: begin
         op_valid = 1'b1;
         op_lane = 1'b1;
-        op_basis_read = 1'b1;
-        op_basis_address = {1'b0, current, vector, beat};
-        op_cov_read = 1'b1;
+        op_bypass = group_bypass;
+        op_basis_read = loop_read;
+        op_basis_address = {1'b0, current, vector, read_word};
+        op_cov_read = loop_read;
         op_x_select = X_COV;
+        op_x_route = loop_route;
         op_y_select = Y_BASIS;
+        op_y_route = loop_route;
         op_acc_enable = 1'b1;
         op_acc_kind = KIND_RQ;
         op_dest_index = row[1:0];
-        op_result_write = beat == 4'd15 && row[1:0] == 2'd3;
+        op_result_write = group_last && row[1:0] == 2'd3;
         op_result_address = {1'b0, next_half, vector, row[5:2]};
       end
 
       GS_NORM: begin
         op_valid = !write_pending;
         op_lane = 1'b1;
-        op_basis_read = 1'b1;
-        op_basis_address = {1'b0, next_half, target, beat};
+        op_bypass = group_bypass;
+        op_basis_read = loop_read;
+        op_basis_address = {1'b0, next_half, target, read_word};
+        op_x_route = loop_route;
         op_y_select = Y_BASIS;
+        op_y_route = loop_route;
         op_conj = 1'b1;
         op_acc_enable = 1'b1;
         op_acc_kind = KIND_NORM;
@@ -408,25 +488,47 @@ module cnb_sequencer (
       GS_SCALE: begin
         op_valid = 1'b1;
         op_lane = 1'b1;
-        op_basis_read = 1'b1;
-        op_basis_address = {1'b0, next_half, target, beat};
+        op_bypass = group_bypass;
+        op_basis_read = loop_read;
+        op_basis_address = {1'b0, next_half, target, read_word};
+        op_x_route = loop_route;
         op_y_select = Y_SCALE;
         op_update = 1'b1;
         op_update_first = 1'b1;
         op_update_last = 1'b1;
         op_update_scale = 1'b1;
-        op_result_write = 1'b1;
+        op_result_write = group_completes;
       end
 
+      // Groups 0 to 19 take two cycles, v_j's group into the hold register and then q_i's group
+      // against it. Group 20 reads q_i's word 15 and takes v_j's positions 0 to 2 from the capture
+      // of the read that group 21 makes, so the two issue in consecutive cycles.
       GS_COEF: begin
         op_valid = !write_pending;
         op_lane = 1'b1;
         op_basis_read = 1'b1;
-        if (!hold_phase) begin
-          op_basis_address = {1'b0, next_half, target, beat};
+        if (group_bypass) begin
+          op_bypass = 1'b1;
+          op_basis_address = {1'b0, next_half, vector, 4'd15};
+          op_x_route = ROUTE_BYPASS;
+          op_y_select = Y_BASIS;
+          op_conj = 1'b1;
+          op_acc_enable = 1'b1;
+        end else if (group_last) begin
+          op_basis_address = {1'b0, next_half, target, 4'd15};
+          op_x_route = ROUTE_TAIL;
+          op_y_select = Y_BASIS;
+          op_y_route = ROUTE_TAIL;
+          op_y_other = 1'b1;
+          op_conj = 1'b1;
+          op_acc_enable = 1'b1;
+        end else if (!hold_phase) begin
+          op_basis_read = former_read;
+          op_basis_address = {1'b0, next_half, target, read_word};
           op_hold_load = 1'b1;
         end else begin
-          op_basis_address = {1'b0, next_half, vector, beat};
+          op_basis_read = former_read;
+          op_basis_address = {1'b0, next_half, vector, read_word};
           op_x_select = X_HOLD;
           op_y_select = Y_BASIS;
           op_conj = 1'b1;
@@ -436,19 +538,19 @@ module cnb_sequencer (
 
       GS_UPDATE: begin
         op_lane = 1'b1;
-        op_basis_read = 1'b1;
+        op_basis_read = former_read;
         op_update = 1'b1;
         if (!base_done) begin
           op_valid = 1'b1;
-          op_basis_address = {1'b0, next_half, target, beat};
+          op_basis_address = {1'b0, next_half, target, read_word};
           op_base_select = BASE_BASIS;
           op_update_first = 1'b1;
         end else begin
           op_valid = vector_coef_ready;
-          op_basis_address = {1'b0, next_half, vector, beat};
+          op_basis_address = {1'b0, next_half, vector, read_word};
           op_y_select = Y_COEF;
           op_update_last = orthogonal_last;
-          op_result_write = orthogonal_last;
+          op_result_write = orthogonal_last && group_completes;
         end
       end
 
@@ -458,10 +560,13 @@ module cnb_sequencer (
   end
 
   // BASIS PORT ARBITRATION
-  // A result write takes the port in its fixed slot, so the proposed
-  // operation waits one cycle.
+  // A result write takes the port in its fixed slot. An operation that reads the basis memory
+  // or writes a pattern waits for it, one that reads no basis word issues beside it. Group 20 of
+  // a single-vector loop issues only when the port is free in the next cycle, where group 21
+  // must read word 15.
   assign write_due = update_write_due || rq_write_due;
-  assign accept = op_valid && !write_due;
+  assign port_free = !write_due || !(op_basis_read || op_pattern);
+  assign accept = op_valid && port_free && !(op_bypass && write_due_next);
   assign pattern_load = accept && op_pattern;
 
   always_ff @(posedge clk) begin
@@ -486,12 +591,19 @@ module cnb_sequencer (
     end else begin
       basis_address <= op_basis_address;
     end
-    cov_bank <= beat[1:0];
-    cov_address <= {row, beat[3:2]};
+    cov_bank <= read_word[1:0];
+    cov_address <= {row, read_word[3:2]};
     wgt_buffer <= job_buffer;
-    wgt_address <= {beam, beat};
+    wgt_address <= {beam, read_word};
     issue_x_select <= op_x_select;
+    issue_x_route <= op_x_route;
     issue_y_select <= op_y_select;
+    issue_y_route <= op_y_route;
+    issue_group_pattern <= former_pattern;
+    issue_basis_slot <= op_basis_address[5:4];
+    issue_y_slot <= op_y_other ? vector : op_basis_address[5:4];
+    issue_word_pattern <= group_phase;
+    issue_bypass <= op_bypass;
     issue_conj <= op_conj;
     issue_coef_index <= vector;
     issue_base_select <= op_base_select;
@@ -517,6 +629,7 @@ module cnb_sequencer (
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(update_write_due && rq_write_due)) else $error("two result writes due in one cycle");
+      assert (!(issue_valid && issue_bypass) || accept) else $error("group 21 did not follow group 20");
     end
   end
 
@@ -526,7 +639,9 @@ module cnb_sequencer (
     .reset                (reset),
     .issue_valid          (issue_valid),
     .issue_x_select       (issue_x_select),
+    .issue_x_route        (issue_x_route),
     .issue_y_select       (issue_y_select),
+    .issue_y_route        (issue_y_route),
     .issue_conj           (issue_conj),
     .issue_coef_index     (issue_coef_index),
     .issue_base_select    (issue_base_select),
@@ -535,6 +650,10 @@ module cnb_sequencer (
     .issue_update_first   (issue_update_first),
     .issue_update_last    (issue_update_last),
     .issue_update_scale   (issue_update_scale),
+    .issue_group_pattern  (issue_group_pattern),
+    .issue_basis_slot     (issue_basis_slot),
+    .issue_y_slot         (issue_y_slot),
+    .issue_word_pattern   (issue_word_pattern),
     .issue_acc_enable     (issue_acc_enable),
     .issue_acc_first      (issue_acc_first),
     .issue_acc_last       (issue_acc_last),
@@ -544,9 +663,18 @@ module cnb_sequencer (
     .issue_result_address (issue_result_address),
     .issue_output_push    (issue_output_push),
     .issue_output_last    (issue_output_last),
+    .cov_group_load       (cov_group_load),
+    .weight_group_load    (weight_group_load),
+    .basis_group_load     (basis_group_load),
+    .group_pattern        (group_pattern),
+    .basis_group_slot     (basis_group_slot),
     .lane_valid           (lane_valid),
     .lane_x_select        (lane_x_select),
     .lane_y_select        (lane_y_select),
+    .lane_x_tail          (lane_x_tail),
+    .lane_y_tail          (lane_y_tail),
+    .lane_x_slot          (lane_x_slot),
+    .lane_y_slot          (lane_y_slot),
     .lane_conj            (lane_conj),
     .lane_coef_index      (lane_coef_index),
     .lane_base_select     (lane_base_select),
@@ -560,7 +688,8 @@ module cnb_sequencer (
     .round_load           (round_load),
     .round_rq             (round_rq),
     .norm_valid           (norm_valid),
-    .beat_load            (beat_load),
+    .lane_load            (lane_load),
+    .lane_pattern         (lane_pattern),
     .output_push          (output_push),
     .output_last          (output_last),
     .update_write_due     (update_write_due),
@@ -571,6 +700,7 @@ module cnb_sequencer (
     .element_slot         (element_slot),
     .rq_write_due         (rq_write_due),
     .rq_write_address     (rq_write_address),
+    .write_due_next       (write_due_next),
     .write_pending        (write_pending),
     .empty                (pipeline_empty)
   );
@@ -588,7 +718,7 @@ module cnb_sequencer (
       first_lead <= 6'd0;
       iteration <= 4'd0;
       beam <= 4'd0;
-      beat <= 4'd0;
+      group <= 5'd0;
       row <= 6'd0;
       vector <= 2'd0;
       target <= 2'd0;
@@ -624,7 +754,7 @@ module cnb_sequencer (
         IDLE: begin
           if (head_valid) begin
             busy <= 1'b1;
-            beat <= 4'd0;
+            group <= 5'd0;
             if (head_iteration) begin
               dims <= cfg_dims > 3'd4 ? 3'd4 : cfg_dims;
               last_iteration <= cfg_iterations == 4'd0 ? 4'd0 : cfg_iterations - 4'd1;
@@ -644,8 +774,8 @@ module cnb_sequencer (
         // PROJECTION
         PROJ_COEF: begin
           if (accept) begin
-            beat <= beat + 4'd1;
-            if (beat == 4'd15) begin
+            group <= group_next;
+            if (group_last) begin
               vector <= projection_last ? projection_first : projection_next;
               if (projection_last) begin
                 state <= PROJ_UPDATE;
@@ -658,8 +788,8 @@ module cnb_sequencer (
           if (accept) begin
             if (projection_last) begin
               vector <= projection_first;
-              beat <= beat + 4'd1;
-              if (beat == 4'd15) begin
+              group <= group_next;
+              if (group_last) begin
                 beam <= beam + 4'd1;
                 if (beam == 4'd15) begin
                   state <= PROJ_DRAIN;
@@ -686,7 +816,7 @@ module cnb_sequencer (
         ITER_START: begin
           if (!write_pending && pipeline_empty) begin
             vector <= 2'd0;
-            beat <= 4'd0;
+            group <= 5'd0;
             if (dims == 3'd0) begin
               start_mask[4*next_half +: 4] <= 4'd0;
               valid_mask[4*next_half +: 4] <= 4'd0;
@@ -701,9 +831,9 @@ module cnb_sequencer (
         end
 
         ITER_PATTERN: begin
-          if (start_mask[{current, vector}] || (accept && beat == 4'd15)) begin
+          if (start_mask[{current, vector}] || (accept && group == 5'd15)) begin
             start_mask[{current, vector}] <= 1'b1;
-            beat <= 4'd0;
+            group <= 5'd0;
             if (vector_last_dim) begin
               start_mask[4*next_half +: 4] <= 4'd0;
               valid_mask[4*next_half +: 4] <= 4'd0;
@@ -716,15 +846,15 @@ module cnb_sequencer (
               vector <= vector + 2'd1;
             end
           end else if (accept) begin
-            beat <= beat + 4'd1;
+            group <= group + 5'd1;
           end
         end
 
         // R Q
         ITER_RQ: begin
           if (accept) begin
-            beat <= beat + 4'd1;
-            if (beat == 4'd15) begin
+            group <= group_next;
+            if (group_last) begin
               row <= row + 6'd1;
               if (row == 6'd63) begin
                 vector <= vector + 2'd1;
@@ -742,8 +872,8 @@ module cnb_sequencer (
         // GRAM-SCHMIDT
         GS_NORM: begin
           if (accept) begin
-            beat <= beat + 4'd1;
-            if (beat == 4'd15) begin
+            group <= group_next;
+            if (group_last) begin
               state <= GS_NORM_WAIT;
             end
           end
@@ -768,8 +898,8 @@ module cnb_sequencer (
 
         GS_SCALE: begin
           if (accept) begin
-            beat <= beat + 4'd1;
-            if (beat == 4'd15) begin
+            group <= group_next;
+            if (group_last) begin
               if (!second_pass) begin
                 if (weak_pending) begin
                   start_mask[{next_half, target}] <= 1'b1;
@@ -799,15 +929,19 @@ module cnb_sequencer (
 
         GS_COEF: begin
           if (accept) begin
-            hold_phase <= !hold_phase;
-            if (hold_phase) begin
-              beat <= beat + 4'd1;
-              if (beat == 4'd15) begin
-                vector <= orthogonal_last ? orthogonal_first : orthogonal_next;
-                if (orthogonal_last) begin
-                  base_done <= 1'b0;
-                  state <= GS_UPDATE;
-                end
+            if (group_bypass) begin
+              group <= GROUP_LAST;
+            end else if (group_last) begin
+              group <= 5'd0;
+              vector <= orthogonal_last ? orthogonal_first : orthogonal_next;
+              if (orthogonal_last) begin
+                base_done <= 1'b0;
+                state <= GS_UPDATE;
+              end
+            end else begin
+              hold_phase <= !hold_phase;
+              if (hold_phase) begin
+                group <= group + 5'd1;
               end
             end
           end
@@ -820,8 +954,8 @@ module cnb_sequencer (
             end else if (orthogonal_last) begin
               base_done <= 1'b0;
               vector <= orthogonal_first;
-              beat <= beat + 4'd1;
-              if (beat == 4'd15) begin
+              group <= group_next;
+              if (group_last) begin
                 second_pass <= 1'b1;
                 state <= GS_NORM;
               end
@@ -832,7 +966,7 @@ module cnb_sequencer (
         end
 
         GS_NEXT: begin
-          beat <= 4'd0;
+          group <= 5'd0;
           second_pass <= 1'b0;
           if (target_last_dim) begin
             state <= ITER_END;

@@ -14,12 +14,14 @@ module cnb_weight_store (
   input  logic         read,
   input  logic         read_buffer,
   input  logic [7:0]   read_address,
-  output logic [127:0] read_data       // stage 1, from the capture registers
+  output logic [127:0] read_data,      // stage 1, from the capture registers
+  output logic         read_new         // read_data took a new word at the last edge
 );
 
   logic [255:0] captured;
   logic         buffer_sampled;
   logic         buffer_captured;
+  logic [1:0]   buffer_sampled_read;
 
   // BUFFERS
   for (genvar i = 0; i < 2; i++) begin : g_buffer
@@ -66,6 +68,7 @@ module cnb_weight_store (
     end
 
     assign captured[128*i +: 128] = capture;
+    assign buffer_sampled_read[i] = read_sampled;
 
     // A buffer is full, and so never written, while its projection job reads it.
     always @(posedge clk) begin
@@ -81,11 +84,13 @@ module cnb_weight_store (
     if (reset) begin
       buffer_sampled <= 1'b0;
       buffer_captured <= 1'b0;
+      read_new <= 1'b0;
     end else begin
       if (read) begin
         buffer_sampled <= read_buffer;
       end
       buffer_captured <= buffer_sampled;
+      read_new <= buffer_sampled_read != 2'd0;
     end
   end
 

@@ -41,7 +41,7 @@ PHYSICAL = [("decap", re.compile(r"^DECAP")), ("fill", re.compile(r"^FILLER")), 
 # Module of an instance by its name, for the flat netlist. The hierarchical netlist is held to it.
 MODULE_OF_INSTANCE = [
     ("cnb_cmul", re.compile(r"^u_cmul$")),
-    ("cnb_compress_4to2", re.compile(r"^u_compress_(re|im)$")),
+    ("cnb_compress_3to2", re.compile(r"^u_compress_(re|im)$")),
     ("cnb_prefix_add", re.compile(r"^(g_part\[\d+\]\.)?u_(update_)?add(_\w+)?$")),
 ]
 
@@ -479,7 +479,7 @@ def class_of(cell, muxes):
         return "hold muxes"
     if "cnb_prefix_add" in modules:
         return "adders"
-    if BOOTH.match(cell.type) and ("cnb_cmul" in modules or "cnb_compress_4to2" in modules):
+    if BOOTH.match(cell.type) and ("cnb_cmul" in modules or "cnb_compress_3to2" in modules):
         return "booth"
     if is_buffer(cell):
         return "buffers"
@@ -696,7 +696,7 @@ def main():
                     + [f"{class_power[name] * 1e3:.3f}" for name in CLASSES[:-1]])
     table("Standard cells by unit and class", header, rows,
           "Hold muxes: cells that drive a flip-flop's D and read that flip-flop's own output, directly or through "
-          "one inverter. Booth: XOR, XNOR, MAJ, FA and HA cells of cnb_cmul and cnb_compress_4to2. "
+          "one inverter. Booth: XOR, XNOR, MAJ, FA and HA cells of cnb_cmul and cnb_compress_3to2. "
           "Adders: every cell of cnb_prefix_add.")
 
     # ENABLED FLIP-FLOPS
