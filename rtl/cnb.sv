@@ -133,24 +133,19 @@ module cnb #(
   logic [2:0]   group_pattern;
   logic [1:0]   basis_group_slot;
   logic [95:0]  cov_group;
-  logic [95:0]  cov_bypass;
   logic [31:0]  cov_tail;
   logic [95:0]  weight_group;
-  logic [95:0]  weight_bypass;
   logic [31:0]  weight_tail;
   logic [95:0]  basis_group;
-  logic [95:0]  basis_bypass;
   logic [127:0] basis_tail;
-  logic [95:0]  cov_stored;
-  logic [95:0]  weight_stored;
-  logic [95:0]  basis_x_stored;
-  logic [95:0]  basis_y_stored;
+  logic [95:0]  x_stored;
+  logic [31:0]  basis_y_tail;
 
   logic         lane_valid;
-  logic [6:0]   lane_x_select;
-  logic [3:0]   lane_y_select;
-  logic         lane_x_tail;
-  logic         lane_y_tail;
+  logic [4:0]   lane_x_select;
+  logic [2:0]   lane_x_group;
+  logic [2:0]   lane_x_tail;
+  logic [4:0]   lane_y_select;
   logic [1:0]   lane_x_slot;
   logic [1:0]   lane_y_slot;
   logic         lane_conj;
@@ -325,6 +320,9 @@ module cnb #(
   );
 
   // BEAT FORMERS
+  // The lanes take the bypass of group 20 from the read captures themselves. Through the
+  // formers' ports it would pass a feedthrough buffer of the kept hierarchy on a path that sets
+  // the clock.
   cnb_beat_former #(.SLOTS(1)) u_cov_former (
     .clk           (core_clk),
     .reset         (core_reset),
@@ -336,7 +334,7 @@ module cnb #(
     .group_pattern (group_pattern),
     .group_slot    (2'd0),
     .group         (cov_group),
-    .bypass        (cov_bypass),
+    .bypass        (),
     .tail          (cov_tail)
   );
 
@@ -351,7 +349,7 @@ module cnb #(
     .group_pattern (group_pattern),
     .group_slot    (2'd0),
     .group         (weight_group),
-    .bypass        (weight_bypass),
+    .bypass        (),
     .tail          (weight_tail)
   );
 
@@ -366,17 +364,20 @@ module cnb #(
     .group_pattern (group_pattern),
     .group_slot    (basis_group_slot),
     .group         (basis_group),
-    .bypass        (basis_bypass),
+    .bypass        (),
     .tail          (basis_tail)
   );
 
-  // LAST ELEMENT
-  // Group 21 takes lane 0 from a held element and zeros in lanes 1 and 2. The select sits on
-  // register outputs, away from the bypass from the read captures.
-  assign cov_stored = lane_x_tail ? {64'd0, cov_tail} : cov_group;
-  assign weight_stored = lane_x_tail ? {64'd0, weight_tail} : weight_group;
-  assign basis_x_stored = lane_x_tail ? {64'd0, basis_tail[32*lane_x_slot +: 32]} : basis_group;
-  assign basis_y_stored = lane_y_tail ? {64'd0, basis_tail[32*lane_y_slot +: 32]} : basis_group;
+  // STORED ELEMENTS OF X
+  // The former register of x's path, or for group 21 its held element in lane 0 and zeros in
+  // lanes 1 and 2. The selects sit on register outputs, away from the read captures.
+  assign x_stored = ({96{lane_x_group[0]}} & cov_group)
+                  | ({96{lane_x_group[1]}} & weight_group)
+                  | ({96{lane_x_group[2]}} & basis_group)
+                  | {64'd0, ({32{lane_x_tail[0]}} & cov_tail)
+                          | ({32{lane_x_tail[1]}} & weight_tail)
+                          | ({32{lane_x_tail[2]}} & basis_tail[32*lane_x_slot +: 32])};
+  assign basis_y_tail = basis_tail[32*lane_y_slot +: 32];
 
   // SEQUENCER
   cnb_sequencer #(.OUTPUT_DEPTH(OUTPUT_DEPTH)) u_sequencer (
@@ -410,9 +411,9 @@ module cnb #(
     .basis_group_slot        (basis_group_slot),
     .lane_valid              (lane_valid),
     .lane_x_select           (lane_x_select),
-    .lane_y_select           (lane_y_select),
+    .lane_x_group            (lane_x_group),
     .lane_x_tail             (lane_x_tail),
-    .lane_y_tail             (lane_y_tail),
+    .lane_y_select           (lane_y_select),
     .lane_x_slot             (lane_x_slot),
     .lane_y_slot             (lane_y_slot),
     .lane_conj               (lane_conj),
@@ -475,13 +476,13 @@ module cnb #(
       .update_first    (lane_update_first),
       .update_last     (lane_update_last),
       .update_scale    (lane_update_scale),
-      .cov_stored      (cov_stored[32*i +: 32]),
-      .cov_bypass      (cov_bypass[32*i +: 32]),
-      .weight_stored   (weight_stored[32*i +: 32]),
-      .weight_bypass   (weight_bypass[32*i +: 32]),
-      .basis_x_stored  (basis_x_stored[32*i +: 32]),
-      .basis_y_stored  (basis_y_stored[32*i +: 32]),
-      .basis_bypass    (basis_bypass[32*i +: 32]),
+      .x_stored        (x_stored[32*i +: 32]),
+      .cov_bypass      (cov_read_data[32*i +: 32]),
+      .weight_bypass   (wgt_read_data[32*i +: 32]),
+      .basis_bypass    (basis_read_data[32*i +: 32]),
+      .weight_group    (weight_group[32*i +: 32]),
+      .basis_group     (basis_group[32*i +: 32]),
+      .basis_y_tail    (i == 0 ? basis_y_tail : 32'd0),
       .coef_load       (coef_load),
       .coef_load_index (coef_index),
       .coef_value      (coef_value),

@@ -7,8 +7,8 @@ module cnb_lane (
 
   // OPERATION AT STAGE 2
   input  logic               valid,
-  input  logic [6:0]         x_select,        // one-hot, X_* below
-  input  logic [3:0]         y_select,        // one-hot, Y_* below, none for zero
+  input  logic [4:0]         x_select,        // one-hot, X_* below
+  input  logic [4:0]         y_select,        // one-hot, Y_* below, none for zero
   input  logic               conj,
   input  logic [1:0]         coef_index,
   input  logic [1:0]         base_select,     // 0 zero, 1 weight, 2 basis
@@ -19,13 +19,13 @@ module cnb_lane (
   input  logic               update_scale,
 
   // ELEMENTS OF THIS LANE
-  input  logic [31:0]        cov_stored,      // former register or held element
-  input  logic [31:0]        cov_bypass,      // read capture
-  input  logic [31:0]        weight_stored,
+  input  logic [31:0]        x_stored,        // former register or held element of x's path
+  input  logic [31:0]        cov_bypass,      // read captures
   input  logic [31:0]        weight_bypass,
-  input  logic [31:0]        basis_x_stored,
-  input  logic [31:0]        basis_y_stored,
   input  logic [31:0]        basis_bypass,
+  input  logic [31:0]        weight_group,    // former registers
+  input  logic [31:0]        basis_group,
+  input  logic [31:0]        basis_y_tail,    // held element, zero past lane 0
 
   // BROADCASTS
   input  logic               coef_load,       // registered here at edge 9
@@ -41,17 +41,16 @@ module cnb_lane (
   output logic [31:0]        result           // edge 7, Q in the high half
 );
 
-  localparam int X_COV_STORED = 0;
+  localparam int X_STORED = 0;
   localparam int X_COV_BYPASS = 1;
-  localparam int X_WEIGHT_STORED = 2;
-  localparam int X_WEIGHT_BYPASS = 3;
-  localparam int X_BASIS_STORED = 4;
-  localparam int X_BASIS_BYPASS = 5;
-  localparam int X_HOLD = 6;
-  localparam int Y_BASIS_STORED = 0;
-  localparam int Y_BASIS_BYPASS = 1;
-  localparam int Y_COEF = 2;
-  localparam int Y_SCALE = 3;
+  localparam int X_WEIGHT_BYPASS = 2;
+  localparam int X_BASIS_BYPASS = 3;
+  localparam int X_HOLD = 4;
+  localparam int Y_BASIS_GROUP = 0;
+  localparam int Y_BASIS_TAIL = 1;
+  localparam int Y_BASIS_BYPASS = 2;
+  localparam int Y_COEF = 3;
+  localparam int Y_SCALE = 4;
   localparam logic [1:0] BASE_WEIGHT = 2'd1;
   localparam logic [1:0] BASE_BASIS = 2'd2;
 
@@ -154,23 +153,22 @@ module cnb_lane (
 
   // OPERAND SELECT
   // The selects are one-hot from registers, so the read captures pass one AND-OR level here.
-  assign x_next = ({32{x_select[X_COV_STORED]}} & cov_stored)
+  assign x_next = ({32{x_select[X_STORED]}} & x_stored)
                 | ({32{x_select[X_COV_BYPASS]}} & cov_bypass)
-                | ({32{x_select[X_WEIGHT_STORED]}} & weight_stored)
                 | ({32{x_select[X_WEIGHT_BYPASS]}} & weight_bypass)
-                | ({32{x_select[X_BASIS_STORED]}} & basis_x_stored)
                 | ({32{x_select[X_BASIS_BYPASS]}} & basis_bypass)
                 | ({32{x_select[X_HOLD]}} & hold);
 
-  assign y_next = ({32{y_select[Y_BASIS_STORED]}} & basis_y_stored)
+  assign y_next = ({32{y_select[Y_BASIS_GROUP]}} & basis_group)
+                | ({32{y_select[Y_BASIS_TAIL]}} & basis_y_tail)
                 | ({32{y_select[Y_BASIS_BYPASS]}} & basis_bypass)
                 | ({32{y_select[Y_COEF]}} & coefficients[coef_index])
                 | ({32{y_select[Y_SCALE]}} & {16'd0, mantissa});
 
   always_comb begin
     case (base_select)
-      BASE_WEIGHT: base_next = weight_stored;
-      BASE_BASIS: base_next = basis_x_stored;
+      BASE_WEIGHT: base_next = weight_group;
+      BASE_BASIS: base_next = basis_group;
       default: base_next = 32'd0;
     endcase
   end
@@ -186,7 +184,7 @@ module cnb_lane (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= basis_x_stored;
+    hold <= basis_group;
   end
 
   assign operand_clock_enable = (clock_enable && valid) || reset;

@@ -40,10 +40,10 @@ module cnb_op_pipeline (
 
   // LANES, STAGE 2
   output logic       lane_valid,
-  output logic [6:0] lane_x_select,
-  output logic [3:0] lane_y_select,
-  output logic       lane_x_tail,
-  output logic       lane_y_tail,
+  output logic [4:0] lane_x_select,
+  output logic [2:0] lane_x_group,
+  output logic [2:0] lane_x_tail,
+  output logic [4:0] lane_y_select,
   output logic [1:0] lane_x_slot,
   output logic [1:0] lane_y_slot,
   output logic       lane_conj,
@@ -133,8 +133,9 @@ module cnb_op_pipeline (
   logic        cov_group_1;
   logic        weight_group_1;
   logic        basis_group_1;
-  logic [6:0]  x_onehot;
-  logic [3:0]  y_onehot;
+  logic [4:0]  x_onehot;
+  logic [2:0]  x_path;
+  logic [4:0]  y_onehot;
 
   // VALID AND SHORT FIELDS
   always_ff @(posedge clk) begin
@@ -190,31 +191,44 @@ module cnb_op_pipeline (
   assign basis_group_load = valid[1] && basis_group_1;
 
   // OPERAND SELECTS, STAGE 2
+  // x takes the former register, the held element or the read capture of one path, or the hold
+  // register. The former register or held element of the path is selected at the top level.
   always_comb begin
-    x_onehot = 7'd0;
+    x_path = 3'd0;
     case (x_select[1])
-      X_COV: x_onehot[x_route[1] == ROUTE_BYPASS ? 1 : 0] = 1'b1;
-      X_WEIGHT: x_onehot[x_route[1] == ROUTE_BYPASS ? 3 : 2] = 1'b1;
-      X_BASIS: x_onehot[x_route[1] == ROUTE_BYPASS ? 5 : 4] = 1'b1;
-      default: x_onehot[6] = 1'b1;
+      X_COV: x_path[0] = 1'b1;
+      X_WEIGHT: x_path[1] = 1'b1;
+      X_BASIS: x_path[2] = 1'b1;
+      default: x_path = 3'd0;
     endcase
   end
 
   always_comb begin
-    y_onehot = 4'd0;
+    x_onehot = 5'd0;
+    if (x_path == 3'd0) begin
+      x_onehot[4] = 1'b1;
+    end else if (x_route[1] == ROUTE_BYPASS) begin
+      x_onehot[3:1] = x_path;
+    end else begin
+      x_onehot[0] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    y_onehot = 5'd0;
     case (y_select[1])
-      Y_BASIS: y_onehot[y_route[1] == ROUTE_BYPASS ? 1 : 0] = 1'b1;
-      Y_COEF: y_onehot[2] = 1'b1;
-      Y_SCALE: y_onehot[3] = 1'b1;
-      default: y_onehot = 4'd0;
+      Y_BASIS: y_onehot[y_route[1] == ROUTE_BYPASS ? 2 : y_route[1] == ROUTE_TAIL ? 1 : 0] = 1'b1;
+      Y_COEF: y_onehot[3] = 1'b1;
+      Y_SCALE: y_onehot[4] = 1'b1;
+      default: y_onehot = 5'd0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     lane_x_select <= x_onehot;
+    lane_x_group <= x_route[1] == ROUTE_GROUP ? x_path : 3'd0;
+    lane_x_tail <= x_route[1] == ROUTE_TAIL ? x_path : 3'd0;
     lane_y_select <= y_onehot;
-    lane_x_tail <= x_route[1] == ROUTE_TAIL;
-    lane_y_tail <= y_route[1] == ROUTE_TAIL;
     lane_x_slot <= basis_slot[1];
     lane_y_slot <= y_slot[1];
     lane_conj <= conj[1];
