@@ -214,7 +214,7 @@
     handled = ring_edge_time[handled_edge];
     case (address)
       REG_ID:
-        check(value === 32'h434E_0401, $sformatf("ID read 0x%08h", value));
+        check(value === 32'h434E_0301, $sformatf("ID read 0x%08h", value));
       REG_CONFIG:
         check(value === model_config, $sformatf("CONFIG read 0x%08h, expected 0x%08h", value, model_config));
       REG_RESIDUAL_MIN:
