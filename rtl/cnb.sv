@@ -139,7 +139,7 @@ module cnb #(
   logic [95:0]  basis_group;
   logic [127:0] basis_tail;
   logic [95:0]  x_stored;
-  logic [31:0]  basis_y_tail;
+  logic [95:0]  basis_y_tail;
 
   logic         lane_valid;
   logic [4:0]   lane_x_select;
@@ -377,7 +377,7 @@ module cnb #(
                   | {64'd0, ({32{lane_x_tail[0]}} & cov_tail)
                           | ({32{lane_x_tail[1]}} & weight_tail)
                           | ({32{lane_x_tail[2]}} & basis_tail[32*lane_x_slot +: 32])};
-  assign basis_y_tail = basis_tail[32*lane_y_slot +: 32];
+  assign basis_y_tail = {64'd0, basis_tail[32*lane_y_slot +: 32]};
 
   // SEQUENCER
   cnb_sequencer #(.OUTPUT_DEPTH(OUTPUT_DEPTH)) u_sequencer (
@@ -482,7 +482,7 @@ module cnb #(
       .basis_bypass    (basis_read_data[32*i +: 32]),
       .weight_group    (weight_group[32*i +: 32]),
       .basis_group     (basis_group[32*i +: 32]),
-      .basis_y_tail    (i == 0 ? basis_y_tail : 32'd0),
+      .basis_y_tail    (basis_y_tail[32*i +: 32]),
       .coef_load       (coef_load),
       .coef_load_index (coef_index),
       .coef_value      (coef_value),
