@@ -13,6 +13,7 @@ test: unit model-test bench reset-four-state formal clock-gate crossing-reset
 unit:
 	bash tests/unit/run_arith.sh
 	bash tests/unit/run_periphery.sh
+	bash tests/unit/run_formers.sh
 
 model-test:
 	$(PYTHON) model/test_model.py
