@@ -438,20 +438,23 @@ requirements only (M rows).
        14 from the capture. Elements 56 to 58 are written back as 60 to
        62, in every vector of every iteration
      - Serious
-     - Only the loops that take no basis write and no output credit
-       (projection coefficients, norms, Gram-Schmidt coefficients) use
-       the bypass. R Q, scaling, the updates and the pass-through read
-       word 15 with group 20 through the former register
-     - Bench runs (every iteration scales); unit bench
-       ``tb_beat_former`` (stalls between groups 20 and 21 of a former
-       loop)
+     - Group 20 of a loop that reads one vector on each path issues
+       only when no result write takes the port in the next cycle, so
+       group 21 always follows it at once. An RTL assertion stops a
+       simulation where group 21 does not follow group 20. The updates
+       and the pass-through read word 15 with group 20 through the
+       former register
+     - Bench runs (every iteration scales, R Q writes every fourth row)
+       with the assertion; unit bench ``tb_beat_former`` (stalls between
+       groups 20 and 21 of a former loop)
    * - M2
      - The pass-through splits groups 20 and 21 under back-pressure:
        group 20 needs no credit and group 21 does, so with ``out_tready``
        low group 20's bypass takes word 14 and elements 60 to 62 come out
        as 56 to 58, and every later beam of the job as well
      - Serious
-     - As M1: the pass-through takes the last word through the former
+     - The pass-through takes the last word through the former, like
+       the update loops
      - Bench runs ``review_order`` and ``framing`` (empty mask with
        back-pressure)
    * - M3

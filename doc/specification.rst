@@ -345,14 +345,15 @@ therefore bypass the former register:
 - Group 21 goes from the held elements straight to lane 0's operand
   registers, one edge later, with zeros in lanes 1 and 2.
 
-The loops that form a coefficient or a norm (projection coefficients,
-norms, Gram-Schmidt coefficients) take no basis write and no output
-credit, so nothing stalls them between groups 20 and 21, which issue
-in consecutive cycles. Group 20 issues with no read, and word 15 is read
-with group 21, whose own elements need no new word. The bypass enters
-as the last select in front of the operand registers. With ``s`` the
-edge on which the memory samples word 15's address, projection
-coefficients and norms run as follows:
+In the loops that read one vector on each path (projection
+coefficients, R Q, norms and scaling), groups 20 and 21 issue in
+consecutive cycles. Group 20 issues with no read, and word 15 is read
+with group 21, whose own elements need no new word. Group 20 therefore
+issues only in a cycle after which group 21 can issue at once: not
+when a result write takes the basis port in the next cycle. These
+loops take no output credit. The bypass enters as the last select in
+front of the operand registers. With ``s`` the edge on which the memory
+samples word 15's address:
 
 .. list-table::
    :header-rows: 1
@@ -403,12 +404,11 @@ with group 21:
    * - ``s + 9``
      - Coefficient at the lanes
 
-Every other loop (R Q, scaling, the update loops and the pass-through)
-forms no coefficient or norm and may be stalled between groups by a
-basis write or by the output credits. These loops read word 15 with
-group 20 and take it through the former register, and group 21 of each
-vector comes from its held elements through the former register, so a
-stall between the two groups changes nothing.
+The update loops and the pass-through interleave vectors or wait for
+output credits between groups. They read word 15 with group 20 and
+take it through the former register, and group 21 of each vector comes
+from its held elements through the former register, so a stall between
+the two groups changes nothing.
 
 Coefficient turnaround. The turnaround is counted from the edge on
 which the memory samples the address of the first read of the last
@@ -492,8 +492,9 @@ R Q results do not pass the word former: the element of row ``r`` is
 collected into slot ``r mod 4`` at edge 9, as at four lanes.
 
 Basis port. The basis memory has one port. A write of a result word
-takes the port in the cycle after the word is ready, and the sequencer
-issues no basis read in that cycle. A phase that reads what an earlier
+takes the port in the cycle after the word is ready. An operation that
+reads the basis memory or writes a restart pattern waits for it, and
+one that reads no basis word issues beside it. A phase that reads what an earlier
 phase wrote starts only when that phase's writes have landed.
 
 Output flow control. The output FIFO has 4 entries, the port register
@@ -573,17 +574,21 @@ read at most 213 cycles a beam and 7,466 an iteration.
    * - Figure
      - Four lanes, release 1.2 bench
      - Three lanes, derived
+     - Three lanes, bench
      - Three-lane limit
    * - Projection, one beam, four valid vectors
      - 143 = 128 operations + 15 other cycles
      - 176 operations + 16 = 192
+     - 192
      - 213
    * - One iteration, four dimensions
      - 5,152 = 4,656 operations + 496 other cycles
      - 6,390 operations + 507 = 6,897
+     - 6,887
      - 7,466
    * - Coefficient turnaround
      - 8 (projection), 9 (Gram-Schmidt)
+     - 9 for both
      - 9 for both
      - 9
 
@@ -595,7 +600,11 @@ and its writes. The waits for a coefficient or a scale do not grow,
 because the result and the operand registers are both one edge later.
 Port writes fall on other cycles of a pass than at four lanes, which
 moves the figure by a few cycles either way. The projection gains one
-cycle on the way to the output port. The bench measures both figures.
+cycle on the way to the output port. The bench figures are those of the
+locked bench's 11 runs on the three-lane RTL (``make turnaround`` and
+``tests/run_bench.sh``); with a result write holding up every
+operation, not only those that read the basis memory, an iteration
+would take 6,989 cycles.
 
 Memories
 --------
