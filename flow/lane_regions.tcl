@@ -12,25 +12,27 @@ if {[llength [$block getRegions]] == 0} {
   source $::env(CNB_FLOORPLAN)
 
   # LANE AREA
-  set lane_area {0 0 0 0}
-  set lane_cells {{} {} {} {}}
+  set lane_area [dict create]
+  set lane_cells [dict create]
   foreach inst [$block getInsts] {
-    if {![regexp {^g_lane\[([0-3])\]\.u_lane/} [string map {\\ {}} [$inst getName]] -> lane]} {
+    if {![regexp {^g_lane\[([0-9]+)\]\.u_lane/} [string map {\\ {}} [$inst getName]] -> lane]} {
       continue
     }
     set master [$inst getMaster]
-    lset lane_area $lane [expr {[lindex $lane_area $lane] + [$master getWidth] * [$master getHeight]}]
-    lset lane_cells $lane [concat [lindex $lane_cells $lane] [list $inst]]
+    dict incr lane_area $lane [expr {[$master getWidth] * [$master getHeight]}]
+    dict lappend lane_cells $lane $inst
   }
-  foreach cells $lane_cells {
-    if {[llength $cells] == 0} {
-      utl::error FLW 971 "A lane of g_lane\[0..3\].u_lane has no cells."
+  set lanes [llength [dict keys $lane_cells]]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {![dict exists $lane_cells $lane]} {
+      utl::error FLW 971 "Lane $lane of g_lane\[0..[expr {$lanes - 1}]\].u_lane has no cells."
     }
   }
 
   # BAND
-  # As wide as the macro row and centred on the covariance banks, flush with the row's lower edge.
-  # Each lane is sized from its cell area at the placement density, with a margin of 1.25.
+  # From under wgt1 to under the basis macro, flush with the row's lower edge. Under the covariance
+  # banks alone, three lanes sized as below would need about 125 um of a band 95 um wide. Each
+  # lane is sized from its cell area at the placement density, with a margin of 1.25.
   set margin 1.25
   set density $::env(PLACE_DENSITY)
   set site [[lindex [$block getRows] 0] getSite]
@@ -39,15 +41,13 @@ if {[llength [$block getRegions]] == 0} {
   set core [$block getCoreArea]
   set macro_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
 
-  set band_width [expr {round(($::cnb_row_east - [lindex $::cnb_core 0]) * $dbu)}]
-  set cov_west [expr {round([lindex [dict get $::cnb_macro_slots cov0] 0] * $dbu)}]
-  set cov_east [expr {round([lindex [dict get $::cnb_macro_slots cov3] 0] * $dbu) + $macro_width}]
-  set band_x0 [expr {($cov_west + $cov_east - $band_width) / 2}]
+  set band_x0 [expr {round([lindex [dict get $::cnb_macro_slots wgt1] 0] * $dbu)}]
   set band_x0 [expr {max([$core xMin], [$core xMin] + ($band_x0 - [$core xMin]) / $site_width * $site_width)}]
-  set band_x1 [expr {min([$core xMax], $band_x0 + $band_width)}]
+  set band_x1 [expr {round([lindex [dict get $::cnb_macro_slots basis] 0] * $dbu) + $macro_width}]
+  set band_x1 [expr {min([$core xMax], [$core xMin] + ($band_x1 - [$core xMin]) / $site_width * $site_width)}]
   set band_y1 [expr {round([lindex [dict get $::cnb_macro_slots cov0] 1] * $dbu)}]
 
-  set needed [lmap area $lane_area {expr {$area * $margin / $density}}]
+  set needed [lmap lane [lsort -integer [dict keys $lane_area]] {expr {[dict get $lane_area $lane] * $margin / $density}}]
   set total [tcl::mathop::+ {*}$needed]
   set rows [expr {int(ceil($total / ($band_x1 - $band_x0) / $row_height))}]
   set band_y0 [expr {$band_y1 - $rows * $row_height}]
@@ -58,9 +58,9 @@ if {[llength [$block getRegions]] == 0} {
   # REGIONS
   set x0 $band_x0
   set share 0.0
-  for {set lane 0} {$lane < 4} {incr lane} {
+  for {set lane 0} {$lane < $lanes} {incr lane} {
     set share [expr {$share + [lindex $needed $lane]}]
-    if {$lane == 3} {
+    if {$lane == $lanes - 1} {
       set x1 $band_x1
     } else {
       set x1 [expr {$band_x0 + round(($band_x1 - $band_x0) * $share / $total / $site_width) * $site_width}]
@@ -69,11 +69,11 @@ if {[llength [$block getRegions]] == 0} {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x0 $band_y0 $x1 $band_y1
     set group [odb::dbGroup_create $region lane$lane]
-    foreach inst [lindex $lane_cells $lane] {
+    foreach inst [dict get $lane_cells $lane] {
       $group addInst $inst
     }
     utl::info FLW 973 [format "Lane %d: %d cells, %.1f um2, region (%.3f %.3f) (%.3f %.3f) um." $lane \
-      [llength [lindex $lane_cells $lane]] [expr {[lindex $lane_area $lane] / double($dbu * $dbu)}] \
+      [llength [dict get $lane_cells $lane]] [expr {[dict get $lane_area $lane] / double($dbu * $dbu)}] \
       [expr {$x0 / double($dbu)}] [expr {$band_y0 / double($dbu)}] \
       [expr {$x1 / double($dbu)}] [expr {$band_y1 / double($dbu)}]]
     set x0 $x1

@@ -1,7 +1,9 @@
 # AREA MAPPING
 # These units keep 100 ps or more of setup slack at sign-off, so ABC's area mapper maps them.
-# Every other module keeps the flow's script, which maps for delay on this platform.
-set area_units {u_regs u_ring_node u_stream_in u_weight_store u_basis_store u_result_beat u_rsqrt*
+# Every other module keeps the flow's script, which maps for delay on this platform. At three
+# lanes the result word selects each slot from three lanes or the spill, and its inputs had
+# -136 ps at synthesis with area mapping, so it is mapped for delay.
+set area_units {u_regs u_ring_node u_stream_in u_weight_store u_basis_store u_rsqrt*
   u_sequencer.u_job_queue}
 
 # The flow's script maps the whole design with one abc call. yosys -import leaves a command of

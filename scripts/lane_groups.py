@@ -112,7 +112,7 @@ for name in cells:
     match = LANE.match(name)
     if match:
         lanes[int(match.group(1))].append(name)
-if len(lanes) != 4:
+if len(lanes) < 3 or sorted(lanes) != list(range(len(lanes))):
     sys.exit(f"lane_groups: found {len(lanes)} lanes in {work}/cells.tsv")
 
 
