@@ -948,6 +948,10 @@ taken against 67,840:
      - 67,200 to 71,400
      - Ratios of run 16 (72,864 placed to 67,840 synthesized, 1.074)
        and run 13 (78,799 to 69,070, 1.14)
+   * - Three lanes, synthesized, measured
+     - 62,766
+     - The flow's synthesis of the release 1.3 freeze (RTL of
+       ``1f38146``), with the result word mapped for delay
 
 The formers are estimated from rates in the same synthesis. A register
 bit costs 2 cells (the basis read capture is 129 flip-flops and 131
@@ -995,7 +999,12 @@ about 2 cells a bit.
      -
      - 7,592
 
-Three lanes save about 5,200 synthesized cells (8%) and place about
+The measured synthesis by unit: lanes 13,020 to 13,108 each (39,220),
+formers 4,167 (basis 2,251, covariance and weight 958 each), result
+word 1,456, sequencer 2,581, lane sum 1,249, and the rest as in release
+1.2. Each lane is about 400 cells above release 1.2's mean, since its
+operand selects take the read captures directly for group 20. Three
+lanes save 5,074 synthesized cells (7.5%) and should place about
 67,000 to 71,000, still above 50,000. Placing 50,000 cells would need
 about 43,800 synthesized at run 13's ratio, which no lane count in the
 accepted range reaches, because each lane is about 12,600. Trial
@@ -1071,6 +1080,12 @@ and its flow settings at ``2043d34``, whose synthesis gives:
      - 83.2 um tall
      - 91.8 um tall
      - Core height less the 84 um macro row
+
+Release 1.3 is frozen at the RTL of commit ``1f38146``. Its synthesis
+(62,766 cells, 7,644.6 um2, and 463.4 um2 more for 6,356 scan
+flip-flops) gives a core of 213.354 x 162.840 um (aspect 1.31,
+utilization 53.99%) and a die of 215.514 x 165.000 um, with the same
+macro row and a lane band 78.8 um tall.
 
 Rows and placement stop 12 rows (3.24 um) short of the keep-out, since
 global placement lets cells overlap a blockage's edge until they are

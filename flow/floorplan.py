@@ -18,7 +18,7 @@ NORTHEAST_MIN = 30.0  # ring node and registers
 
 # The outline is fixed at RTL freeze. A later netlist is placed on it, and the report gives the
 # outline derived from that netlist beside the frozen one.
-FROZEN_CORE = (214.866, 167.160)  # release 1.2 freeze at 2156d88, core width and height in um
+FROZEN_CORE = (213.354, 162.840)  # release 1.3 freeze, RTL of 1f38146, core width and height in um
 
 # GRIDS
 SITE_WIDTH = 0.054
