@@ -245,3 +245,14 @@ ci: cases
 ci-rtl: test signoff-function
 
 ci-layout: check-place signoff-early floorplan-targets scan-flush
+
+# Worst setup paths into the three-lane datapath's register classes on the placed database, with
+# the placement estimate at the slow corner and ideal clocks. FLOW_WORK may name another run's
+# flow folder; nothing is rebuilt here.
+.PHONY: placed-paths
+placed-paths:
+	test -f $(PLACED_ODB)
+	mkdir -p build/placed-paths
+	$(ORFS_LATE) run RUN_SCRIPT=$(abspath scripts/placed_paths.tcl) RUN_LOG_NAME_STEM=placed_paths \
+	  > build/placed-paths/report.txt 2>&1; status=$$?; \
+	  grep "^CLASS\|^ *-\?[0-9.]* ps " build/placed-paths/report.txt; test $$status -eq 0
