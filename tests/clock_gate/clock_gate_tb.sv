@@ -127,21 +127,27 @@ module clock_gate_tb;
   end
 
   // GATES
-  // Indices: the four lanes' unit gates, the normalizer's and the output
+  // Indices: the three lanes' unit gates, the normalizer's and the output
   // FIFO's, then nine group gates in each lane, the FIFO entries, the memory
-  // captures, the beat slots, the rounded value and the normalizer input
-  // stage.
+  // captures, the word slots and spill, the rounded value, the normalizer
+  // input stage, and the beat formers' group and held element gates.
+  localparam int LANES = 3;
   localparam int LANE_GATE = 0;
-  localparam int NORMALIZER_GATE = 4;
-  localparam int OUTPUT_GATE = 5;
-  localparam int LANE_GROUP_GATE = 6;             // 9 per lane: coef 0 to 3, scale, hold, operand, sum, result
-  localparam int ENTRY_GATE = 42;
-  localparam int COV_GATE = 45;
-  localparam int WGT_GATE = 49;
-  localparam int BASIS_GATE = 51;
-  localparam int SLOT_GATE = 52;
-  localparam int VALUE_GATE = 56;
-  localparam int INPUT_GATE = 57;
+  localparam int NORMALIZER_GATE = 3;
+  localparam int OUTPUT_GATE = 4;
+  localparam int LANE_GROUP_GATE = 5;             // 9 per lane: coef 0 to 3, scale, hold, operand, sum, result
+  localparam int ENTRY_GATE = 32;
+  localparam int COV_GATE = 35;
+  localparam int WGT_GATE = 39;
+  localparam int BASIS_GATE = 41;
+  localparam int SLOT_GATE = 42;
+  localparam int SPILL_GATE = 46;
+  localparam int VALUE_GATE = 47;
+  localparam int INPUT_GATE = 48;
+  localparam int FORMER_GATE = 49;                // covariance, weight, basis
+  localparam int COV_HELD_GATE = 52;
+  localparam int WGT_HELD_GATE = 53;
+  localparam int BASIS_HELD_GATE = 54;            // vector slots 0 to 3
   localparam int GATES = 58;
 
   string gate_names [GATES];
@@ -149,28 +155,36 @@ module clock_gate_tb;
 
   initial begin
     static string groups [5] = '{"scale", "hold", "operand", "sum", "result"};
+    static string paths [3] = '{"cov", "weight", "basis"};
     for (int g = 0; g < GATES; g++) unit_gate[g] = -1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       gate_names[LANE_GATE + i] = $sformatf("g_lane[%0d].u_lane.u_clock_gate", i);
       for (int k = 0; k < 4; k++)
         gate_names[LANE_GROUP_GATE + 9 * i + k] = $sformatf("g_lane[%0d].u_lane.g_coef[%0d].u_clock_gate", i, k);
       for (int k = 0; k < 5; k++)
         gate_names[LANE_GROUP_GATE + 9 * i + 4 + k] = $sformatf("g_lane[%0d].u_lane.u_%s_clock_gate", i, groups[k]);
       for (int k = 0; k < 9; k++) unit_gate[LANE_GROUP_GATE + 9 * i + k] = LANE_GATE + i;
+    end
+    for (int i = 0; i < 4; i++) begin
       gate_names[COV_GATE + i] = $sformatf("u_cov_store.g_bank[%0d].u_capture_clock_gate", i);
       gate_names[SLOT_GATE + i] = $sformatf("u_result_beat.g_slot[%0d].u_clock_gate", i);
+      gate_names[BASIS_HELD_GATE + i] = $sformatf("u_basis_former.g_held[%0d].u_clock_gate", i);
     end
     gate_names[NORMALIZER_GATE] = "u_rsqrt.u_clock_gate";
     gate_names[OUTPUT_GATE] = "u_stream_out.u_clock_gate";
     for (int k = 0; k < 3; k++) begin
       gate_names[ENTRY_GATE + k] = $sformatf("u_stream_out.g_entry[%0d].u_clock_gate", k);
       unit_gate[ENTRY_GATE + k] = OUTPUT_GATE;
+      gate_names[FORMER_GATE + k] = $sformatf("u_%s_former.u_group_clock_gate", paths[k]);
     end
     for (int i = 0; i < 2; i++) gate_names[WGT_GATE + i] = $sformatf("u_weight_store.g_buffer[%0d].u_capture_clock_gate", i);
     gate_names[BASIS_GATE] = "u_basis_store.u_capture_clock_gate";
+    gate_names[SPILL_GATE] = "u_result_beat.u_spill_clock_gate";
     gate_names[VALUE_GATE] = "u_coef_round.u_value_clock_gate";
     gate_names[INPUT_GATE] = "u_rsqrt.u_input_clock_gate";
     unit_gate[INPUT_GATE] = NORMALIZER_GATE;
+    gate_names[COV_HELD_GATE] = "u_cov_former.g_held[0].u_clock_gate";
+    gate_names[WGT_HELD_GATE] = "u_weight_former.g_held[0].u_clock_gate";
     for (int g = 0; g < GATES; g++)
       if (gate_names[g] == "") $fatal(1, "gate %0d has no name", g);
   end
@@ -183,7 +197,7 @@ module clock_gate_tb;
   assign gate_clock[index] = path.clk; \
   assign gated_clock[index] = path.gated_clk;
 
-  for (genvar i = 0; i < 4; i++) begin : g_lane_clock
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_clock
     `GATE_PINS(LANE_GATE + i, dut.g_lane[i].u_lane.u_clock_gate)
     for (genvar k = 0; k < 4; k++) begin : g_coef
       `GATE_PINS(LANE_GROUP_GATE + 9 * i + k, dut.g_lane[i].u_lane.g_coef[k].u_clock_gate)
@@ -193,8 +207,12 @@ module clock_gate_tb;
     `GATE_PINS(LANE_GROUP_GATE + 9 * i + 6, dut.g_lane[i].u_lane.u_operand_clock_gate)
     `GATE_PINS(LANE_GROUP_GATE + 9 * i + 7, dut.g_lane[i].u_lane.u_sum_clock_gate)
     `GATE_PINS(LANE_GROUP_GATE + 9 * i + 8, dut.g_lane[i].u_lane.u_result_clock_gate)
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_clock
     `GATE_PINS(COV_GATE + i, dut.u_cov_store.g_bank[i].u_capture_clock_gate)
     `GATE_PINS(SLOT_GATE + i, dut.u_result_beat.g_slot[i].u_clock_gate)
+    `GATE_PINS(BASIS_HELD_GATE + i, dut.u_basis_former.g_held[i].u_clock_gate)
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_entry_clock
@@ -208,8 +226,14 @@ module clock_gate_tb;
   `GATE_PINS(NORMALIZER_GATE, dut.u_rsqrt.u_clock_gate)
   `GATE_PINS(OUTPUT_GATE, dut.u_stream_out.u_clock_gate)
   `GATE_PINS(BASIS_GATE, dut.u_basis_store.u_capture_clock_gate)
+  `GATE_PINS(SPILL_GATE, dut.u_result_beat.u_spill_clock_gate)
   `GATE_PINS(VALUE_GATE, dut.u_coef_round.u_value_clock_gate)
   `GATE_PINS(INPUT_GATE, dut.u_rsqrt.u_input_clock_gate)
+  `GATE_PINS(FORMER_GATE, dut.u_cov_former.u_group_clock_gate)
+  `GATE_PINS(FORMER_GATE + 1, dut.u_weight_former.u_group_clock_gate)
+  `GATE_PINS(FORMER_GATE + 2, dut.u_basis_former.u_group_clock_gate)
+  `GATE_PINS(COV_HELD_GATE, dut.u_cov_former.g_held[0].u_clock_gate)
+  `GATE_PINS(WGT_HELD_GATE, dut.u_weight_former.g_held[0].u_clock_gate)
 
 `undef GATE_PINS
 
@@ -266,6 +290,9 @@ module clock_gate_tb;
   assign port_read[BASIS_MACRO] = dut.u_basis_store.enable && !dut.u_basis_store.write;
 
   bit [MACROS-1:0] captured_read = '0;           // port_read && !port_write on the last edge, cleared by reset
+  bit [MACROS-1:0] formed_read = '0;             // the same one edge later, when the formers take the word
+  logic [1:0]      captured_slot = '0;           // basis address bits 5:4 with those reads
+  logic [1:0]      formed_slot = '0;
   int macro_errors [MACROS];
   int enabled_cycles [MACROS];
   int disabled_cycles [MACROS];
@@ -295,14 +322,26 @@ module clock_gate_tb;
   // LOAD TERMS
   // Each group's load term as the specification's clock gating tables give
   // it, read from the unit's ports and the state it names. The memory
-  // captures take theirs from the stores' ports, and a unit gate's term is
-  // the unit enable from the sequencer. The gate's own enable net is never
-  // read, so a wrong enable expression shows as a difference. The unit
-  // enable of a group gate in a lane, the normalizer or the output FIFO and
-  // the reset are added at the check.
+  // captures take theirs from the stores' ports, and so do the formers' held
+  // elements, one edge later and on the basis path for the vector slot in
+  // the read's address. The word slots take the word former table, and a
+  // unit gate's term is the unit enable from the sequencer. The gate's own
+  // enable net is never read, so a wrong enable expression shows as a
+  // difference. The unit enable of a group gate in a lane, the normalizer or
+  // the output FIFO and the reset are added at the check.
+  //
+  // A former register loads at edge 2 for an operation that takes its group
+  // from it at edge 3. The formers' own load inputs come from the same
+  // decode as their gates, so the terms are read from the lanes' controls,
+  // which load on the same edge, and checked after it.
   wire [GATES-1:0] load_term;
+  wire [3:0]       lane_slots;                    // slots the word former loads from lanes or the spill
+  wire [2:0]       former_taken;                  // lane 0's operation takes the path's former register
 
-  for (genvar i = 0; i < 4; i++) begin : g_lane_load
+  assign lane_slots = dut.u_result_beat.lane_pattern == 2'd0 ? 4'b0111
+                    : dut.u_result_beat.lane_pattern == 2'd1 ? 4'b1000 : 4'b1111;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_load
     assign load_term[LANE_GATE + i] = dut.u_sequencer.busy;
     for (genvar k = 0; k < 4; k++) begin : g_coef
       assign load_term[LANE_GROUP_GATE + 9 * i + k] =
@@ -314,9 +353,13 @@ module clock_gate_tb;
     assign load_term[LANE_GROUP_GATE + 9 * i + 7] = dut.g_lane[i].u_lane.valid_stage[2];
     assign load_term[LANE_GROUP_GATE + 9 * i + 8] =
       dut.g_lane[i].u_lane.valid_stage[3] && dut.g_lane[i].u_lane.last_stage[3];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_load
     assign load_term[COV_GATE + i] = captured_read[COV_MACRO + i];
-    assign load_term[SLOT_GATE + i] = dut.u_result_beat.lane_load || dut.u_result_beat.pattern_load
+    assign load_term[SLOT_GATE + i] = (dut.u_result_beat.lane_load && lane_slots[i]) || dut.u_result_beat.pattern_load
       || (dut.u_result_beat.element_load && dut.u_result_beat.element_slot == 2'(i));
+    assign load_term[BASIS_HELD_GATE + i] = formed_read[BASIS_MACRO] && formed_slot == 2'(i);
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_entry_load
@@ -331,8 +374,19 @@ module clock_gate_tb;
   assign load_term[NORMALIZER_GATE] = dut.u_sequencer.busy;
   assign load_term[OUTPUT_GATE] = dut.u_sequencer.busy || dut.u_sequencer.output_outstanding;
   assign load_term[BASIS_GATE] = captured_read[BASIS_MACRO];
+  assign load_term[SPILL_GATE] = dut.u_result_beat.lane_load
+    && (dut.u_result_beat.lane_pattern == 2'd1 || dut.u_result_beat.lane_pattern == 2'd2);
   assign load_term[VALUE_GATE] = dut.u_coef_round.load;
   assign load_term[INPUT_GATE] = dut.u_rsqrt.in_valid;
+  assign former_taken[0] = dut.u_sequencer.lane_x_group[0];
+  assign former_taken[1] = dut.u_sequencer.lane_x_group[1] || dut.u_sequencer.lane_base_select == 2'd1;
+  assign former_taken[2] = dut.u_sequencer.lane_x_group[2] || dut.u_sequencer.lane_y_select[0]
+    || dut.u_sequencer.lane_base_select == 2'd2 || dut.u_sequencer.lane_hold_load;
+  for (genvar p = 0; p < 3; p++) begin : g_former_load
+    assign load_term[FORMER_GATE + p] = dut.u_sequencer.lane_valid && former_taken[p];
+  end
+  assign load_term[COV_HELD_GATE] = |formed_read[COV_MACRO +: 4];
+  assign load_term[WGT_HELD_GATE] = |formed_read[WGT_MACRO +: 2];
 
   // CYCLE CHECK
   // On every core edge a gate must pass the edge exactly when its load term,
@@ -366,6 +420,8 @@ module clock_gate_tb;
     int seen;
     bit any_edge;
     if (sampled) begin
+      for (int p = 0; p < 3; p++)
+        expected_edge[FORMER_GATE + p] = load_term[FORMER_GATE + p] || expected_reset || expected_test;
       any_edge = 1'b0;
       for (int g = 0; g < GATES; g++) begin
         seen = gated_edges[g] - counted_edges[g];
@@ -399,7 +455,10 @@ module clock_gate_tb;
     sampled = checking;
 
     if (checking) check_macros();
+    formed_read = dut.core_reset ? '0 : captured_read;
+    formed_slot = captured_slot;
     captured_read = dut.core_reset ? '0 : port_read & ~port_write;
+    captured_slot = dut.u_basis_store.address[5:4];
   end
 
   // CLOCK PINS
@@ -513,7 +572,7 @@ module clock_gate_tb;
   logic [1:0] forced_index = '0;
   logic [1:0] forced_entry = '0;
 
-  for (genvar i = 0; i < 4; i++) begin : g_lane_force
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_force
     always @(force_loads) begin
       if (force_loads) begin
         force dut.g_lane[i].u_lane.valid = 1'b1;

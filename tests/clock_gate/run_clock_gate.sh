@@ -12,21 +12,27 @@ fail() {
 command -v verilator > /dev/null || fail "verilator not found on PATH"
 command -v yosys > /dev/null || fail "yosys not found on PATH"
 command -v patch > /dev/null || fail "patch not found on PATH"
+command -v python3 > /dev/null || fail "python3 not found on PATH"
 mkdir -p "$build"
 
 # VARIANTS
 # Each planted fault is a patch on a copy of rtl/ and names the gate it
 # breaks. The lane 0 fault ties the test enable of that lane's unit gate to
 # 1, as a fault on the cell's SE pin would for that one instance. The lane
-# enable fault opens the unit gates of all four lanes and the normalizer.
-# The group gate faults tie one gate's enable to 1, or to the reset alone.
-# The unit enable fault leaves the normalizer's input gate without the
-# normalizer's enable, which only the window with forced loads shows. The
-# clock fault puts FIFO entry 0's gate behind the FIFO's unit gate, where it
-# passes the same edges and differs only at its clock pin. The inventory
-# faults add a gate and a memory macro that the testbench does not know. The
-# memory fault decodes every covariance read as a read of bank 1 as well,
-# which enables that bank's macro and opens its capture gate.
+# enable fault opens the unit gates of all three lanes and the normalizer.
+# The group gate faults tie one gate's enable to 1 or to the reset alone,
+# widen it to other loads (basis slot 2's held elements on every basis
+# read, the basis former register on every operation), or drop the reset
+# (the basis former's group gate). The unit enable
+# fault leaves the normalizer's input gate without the normalizer's enable,
+# which only the window with forced loads shows. The clock fault puts FIFO
+# entry 0's gate behind the FIFO's unit gate, where it passes the same
+# edges and differs only at its clock pin. The inventory faults add a gate
+# and a memory macro that the testbench does not know. The memory fault
+# decodes every covariance read as a read of bank 1 as well, which enables
+# that bank's macro and opens its capture gate. The structure faults clock
+# the spill's high half from word slot 3's gate, whose loads leave it as it
+# was, and rename the spill gate's enable, so neither changes an edge.
 declare -A target=(
   [lane0_test_enable]="g_lane[0].u_lane.u_clock_gate"
   [lane_enable_busy]="g_lane[0].u_lane.u_clock_gate"
@@ -36,23 +42,31 @@ declare -A target=(
   [slot3_open]="u_result_beat.g_slot[3].u_clock_gate"
   [round_value_open]="u_coef_round.u_value_clock_gate"
   [entry2_closed]="u_stream_out.g_entry[2].u_clock_gate"
+  [basis_held2_any_read]="u_basis_former.g_held[2].u_clock_gate"
+  [spill_open]="u_result_beat.u_spill_clock_gate"
+  [basis_group_without_reset]="u_basis_former.u_group_clock_gate"
+  [basis_group_any_operation]="u_basis_former.u_group_clock_gate"
   [input_without_unit_enable]="u_rsqrt.u_input_clock_gate"
   [entry0_behind_unit_gate]="u_stream_out.g_entry[0].u_clock_gate"
   [extra_gate]="u_spare_clock_gate"
   [extra_macro]="u_spare_sram"
   [cov_bank1_read_select]="u_cov_store.g_bank[1].u_capture_clock_gate"
+  [spill_high_on_slot3_gate]="u_result_beat.g_slot[3].u_clock_gate u_result_beat.u_spill_clock_gate"
+  [spill_enable_name]="u_result_beat.u_spill_clock_gate"
 )
 declare -A target_macro=(
   [cov_bank1_read_select]="u_cov_store.g_bank[1].u_sram"
 )
 idle_faults=(lane0_test_enable lane_enable_busy)
-gate_faults=(lane2_operand_open entry1_open cov_bank2_capture_open slot3_open round_value_open entry2_closed)
+gate_faults=(lane2_operand_open entry1_open cov_bank2_capture_open slot3_open round_value_open entry2_closed
+  basis_held2_any_read spill_open basis_group_without_reset basis_group_any_operation)
 held_faults=(input_without_unit_enable)
 clock_faults=(entry0_behind_unit_gate)
 macro_faults=(cov_bank1_read_select)
 inventory_faults=(extra_gate extra_macro)
+structure_faults=(spill_high_on_slot3_gate spill_enable_name)
 variants=(rtl "${idle_faults[@]}" "${gate_faults[@]}" "${held_faults[@]}" "${clock_faults[@]}" "${macro_faults[@]}"
-  "${inventory_faults[@]}")
+  "${inventory_faults[@]}" "${structure_faults[@]}")
 
 prepare() {
   local name=$1 dir=$build/$1
@@ -84,15 +98,31 @@ compile() {
 # or a macro left outside its wrapper shows as a cell of its own. The
 # simulated design lists its gates and macros through the bound inventory
 # modules. Both lists must equal the checked ones.
+#
+# The same elaboration, with processes and memories turned into flip-flops,
+# gives each gate's pins and the flip-flops on its gated clock, which
+# gate_structure.py holds against the naming rule and the registers of the
+# gate's group.
 inventory() {
   local dir=$build/$1
-  timeout 60 yosys -q -l "$dir/inventory.log" -p "
+  timeout 120 yosys -q -l "$dir/inventory.log" -p "
     read_verilog -lib tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x128.v
     read_slang --top cnb --blackboxed-module cnb_clock_gate --blackboxed-module cnb_sram $(echo "$dir"/rtl/*.sv)
     tee -q -o $dir/gates.txt select -list t:cnb_clock_gate
     tee -q -o $dir/macros.txt select -list t:cnb_sram
-    tee -q -o $dir/cells.txt select -list t:ICGx1_ASAP7_75t_L t:fakeram_256x128" \
+    tee -q -o $dir/cells.txt select -list t:ICGx1_ASAP7_75t_L t:fakeram_256x128
+    proc
+    chformal -remove
+    memory
+    write_json $dir/design.json" \
     || fail "yosys could not list the clock gates and macros of $1 (see $dir/inventory.log)"
+  python3 tests/clock_gate/gate_structure.py "$dir/design.json" > "$dir/structure.txt" 2>&1
+  local status=$?
+  if [ $status -gt 1 ] || ! tail -n 1 "$dir/structure.txt" | grep -q "^structure checked: "; then
+    cat "$dir/structure.txt" >&2
+    fail "the structure check could not run on $1"
+  fi
+  rm -f "$dir/design.json"
   : > "$dir/unchecked.txt"
   if [ -s "$dir/cells.txt" ]; then
     sed 's|^cnb/||; s/^/cell outside the wrapper: /' "$dir/cells.txt" >> "$dir/unchecked.txt"
@@ -109,6 +139,11 @@ inventory() {
         >> "$dir/unchecked.txt"
     done
   done
+}
+
+# gates the structure check reports on
+flagged_structure() {
+  sed -n 's/^structure: gate \([^ ]*\) .*/\1/p' "$build/$1/structure.txt" | sort -u
 }
 
 # gates with at least one wrong cycle in a run
@@ -151,6 +186,12 @@ if [ "${verdict[rtl]}" != pass ]; then
   echo "CLOCK GATE FAIL: the RTL did not pass (see $build/rtl/run.log)" >&2
   grep '^ERROR' "$build/rtl/run.log" | head -n 10 >&2
   tail -n 2 "$build/rtl/run.log" >&2
+  errors=$((errors + 1))
+fi
+
+if [ "$(flagged_structure rtl | wc -l)" -ne 0 ]; then
+  echo "CLOCK GATE FAIL: the RTL breaks the gate rules:" >&2
+  grep "^structure: " "$build/rtl/structure.txt" >&2
   errors=$((errors + 1))
 fi
 
@@ -238,6 +279,20 @@ for name in "${macro_faults[@]}"; do
   fi
 done
 
+# The structure faults must show in the structure check on their own gates
+# and on no other.
+for name in "${structure_faults[@]}"; do
+  gates=$(flagged_structure "$name" | tr '\n' ' ')
+  expected=$(echo "${target[$name]}" | tr ' ' '\n' | sort | tr '\n' ' ')
+  if [ "$gates" != "$expected" ]; then
+    echo "CLOCK GATE FAIL: fault $name shows in the structure check on gates: ${gates:-none}" >&2
+    errors=$((errors + 1))
+  else
+    echo "$name: $(grep -m 1 '^structure: ' "$build/$name/structure.txt") (bench ${verdict[$name]})"
+  fi
+done
+
 [ "$errors" -eq 0 ] || exit 1
 grep "^cycles checked" "$build/rtl/run.log"
-echo "CLOCK GATE PASS: $(wc -l < "$build/rtl/gates_checked.txt") gates and $(wc -l < "$build/rtl/macros_checked.txt") macros checked, the RTL passes, all ${#idle_faults[@]} idle, ${#gate_faults[@]} gate, ${#held_faults[@]} unit enable, ${#clock_faults[@]} clock pin, ${#macro_faults[@]} memory and ${#inventory_faults[@]} inventory faults are caught"
+tail -n 1 "$build/rtl/structure.txt"
+echo "CLOCK GATE PASS: $(wc -l < "$build/rtl/gates_checked.txt") gates and $(wc -l < "$build/rtl/macros_checked.txt") macros checked, the RTL passes, all ${#idle_faults[@]} idle, ${#gate_faults[@]} gate, ${#held_faults[@]} unit enable, ${#clock_faults[@]} clock pin, ${#macro_faults[@]} memory, ${#inventory_faults[@]} inventory and ${#structure_faults[@]} structure faults are caught"

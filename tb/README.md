@@ -51,9 +51,10 @@ It drives the block through the ports with the first configuration of
 the workload case, covariance frame 0 and both weight frames, holds
 `out_tready` low 11 of every 17 cycles in the first projection so that
 every FIFO entry takes beats, and checks the 512 output beats against
-the case. It checks all 58 gates of the design: the unit gates
-(`u_clock_gate`) of the four lanes, the normalizer and the output FIFO,
-and 52 group gates.
+the case. It checks all 58 gates of the three-lane design: the unit
+gates (`u_clock_gate`) of the three lanes, the normalizer and the output
+FIFO, and 53 group gates, among them the group and held element gates
+of the three beat formers and the word former's spill gate.
 
 - Each gate's load term is computed in the bench from the unit's own
   ports and state, written out again from the specification's "Clock
@@ -64,6 +65,17 @@ and 52 group gates.
   reset is set, and every edge while `scan_en` is high. The term of a
   group gate in a lane, the normalizer or the FIFO is ANDed with its
   unit's enable.
+- The held element gates take a read of their path two edges earlier,
+  from the stores' ports, on the basis path only for the vector slot in
+  address bits 5:4 of that read. The word slots and the spill take the
+  word former table against `lane_pattern`.
+- A former's own load input comes from the same decode as its gate, so
+  a wrong decode would pass a term read from it. The former register
+  loads on the edge on which the lanes' controls take the operation, so
+  each former gate is checked after that edge against the controls: a
+  valid operation whose `x` takes the path's former register, or on the
+  weight path a weight base, or on the basis path a basis `y`, a basis
+  base or a hold register load.
 - The sequencer never issues work to a stopped unit, so no job tests
   that AND. In 48 idle cycles the bench forces every load term of those
   units on, at the units' ports and at the pipeline and pointer
@@ -76,11 +88,22 @@ and 52 group gates.
   while the covariance frame streams in, no gate may pass any edge.
 - Every gate must have been seen open on its load term and closed, and
   each group gate of a unit with its term set while the unit was
-  stopped. The run at commit `1317fa5` checked 9,672 cycles with work or
-  reset, 4,585 idle cycles and 100 with `scan_en` high.
+  stopped. The run on the RTL of `1f38146` checked 12,811 cycles with work or
+  reset, 4,559 idle cycles and 100 with `scan_en` high. The spill gate
+  was open in 462 of them and each basis slot's held element gate in
+  2,176 to 2,208.
 - The gates are listed twice, from a Yosys elaboration with the wrapper
   as a black box and from a module bound into every wrapper instance in
   the simulation, and both lists must equal the bench's.
+- On the same elaboration, `tests/clock_gate/gate_structure.py` checks
+  the rules that no edge shows: each gate's clock pin on `core_clk` and
+  its test enable on `scan_en` through port connections alone, its
+  enable a signal named `<group>_clock_enable` (`clock_enable` for a
+  unit gate), a gated clock that drives flip-flop clock pins and
+  nothing else, and exactly the registers of the gate's row in the
+  "Group gates" table on a group gate's clock. A unit gate may clock
+  only registers of its own unit and none of a group. On the RTL of
+  `1f38146` the 58 gates and 6,447 flip-flop bits pass.
 
 The script applies each planted fault as a patch from `tests/clock_gate/`
 to a copy of `rtl/` in `build/clock_gate/`. It passes only if the RTL
@@ -88,14 +111,21 @@ passes and each fault is caught on the gate or macro it targets:
 
 | Fault | Caught by |
 |---|---|
-| Lane 0 unit gate test enable stuck at 1 (mutant 18) | idle window, on that gate alone |
-| Lane enable stuck at 1 (mutant 95) | idle window |
-| Group gate stuck open: lane 2 operand, FIFO entry 1, covariance bank 2 capture, beat slot 3, rounded value | cycle check, on that gate alone |
+| Lane 0 unit gate test enable stuck at 1 | idle window, on that gate alone |
+| Lane enable stuck at 1 (mutant 101) | idle window |
+| Group gate stuck open: lane 2 operand, FIFO entry 1, covariance bank 2 capture, word slot 3, spill, rounded value | cycle check, on that gate alone |
 | FIFO entry 2 stuck shut | cycle check, on that gate alone |
+| Basis slot 2's held elements loaded on every basis read | cycle check, on that gate alone |
+| Basis former group gate without the reset in its enable | cycle check in reset, on that gate alone |
+| Basis former register loaded by every operation (mutant 13) | cycle check, on that gate alone |
 | Normalizer input gate without the unit enable | cycle check in the forced window, on that gate alone |
 | FIFO entry 0 gate behind the FIFO's unit gate | clock pin check alone |
 | Extra gate, extra macro | both inventories |
-| Bank 1 read decode (mutant 11) | macro enable check and its capture gate |
+| Bank 1 read decode (mutant 14) | macro enable check and its capture gate |
+| Spill's high half clocked by word slot 3's gate | structure check on those two gates, the bench passes |
+| Spill gate's enable renamed | structure check on that gate, the bench passes |
+
+The test takes 5 minutes for the RTL and its 19 faults.
 
 ### Memory macro enables
 
