@@ -30,8 +30,8 @@ reset-four-state:
 	bash tests/reset/run_reset.sh
 
 .PHONY: formal clock-gate crossing-reset
-# The four proofs share nothing and run side by side; each log is printed when all have ended.
-FORMAL_PROOFS = scale beat_reset cov_hold norm_lead
+# The proofs share nothing and run side by side; each log is printed when all have ended.
+FORMAL_PROOFS = scale beat_reset cov_hold norm_lead rq_write
 formal:
 	mkdir -p build
 	for proof in $(FORMAL_PROOFS); do \

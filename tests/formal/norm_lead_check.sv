@@ -59,9 +59,18 @@ module norm_lead_read_check (
     .wgt_read                (),
     .wgt_buffer              (),
     .wgt_address             (),
+    .cov_group_load          (),
+    .weight_group_load       (),
+    .basis_group_load        (),
+    .group_pattern           (),
+    .basis_group_slot        (),
     .lane_valid              (),
     .lane_x_select           (),
+    .lane_x_group            (),
+    .lane_x_tail             (),
     .lane_y_select           (),
+    .lane_x_slot             (),
+    .lane_y_slot             (),
     .lane_conj               (),
     .lane_coef_index         (),
     .lane_base_select        (),
@@ -80,7 +89,8 @@ module norm_lead_read_check (
     .norm_lead               (norm_lead),
     .scale_valid             (scale_valid),
     .scale_zero              (scale_zero),
-    .beat_load               (),
+    .lane_load               (),
+    .lane_pattern            (),
     .output_push             (),
     .output_last             (),
     .coef_load               (),
@@ -162,19 +172,19 @@ module norm_lead_read_check (
   localparam logic [3:0] GS_NORM_WAIT = 4'd8;
   localparam logic [1:0] KIND_NORM = 2'd2;
 
-  logic [13:0] in_flight;               // issue register, stages 0 to 6, normalizer stages 0 to 5
+  logic [14:0] in_flight;               // issue register, stages 0 to 7, normalizer stages 0 to 5
   logic [5:0]  normalizer_valid;
 
   assign normalizer_valid = u_rsqrt.valid_pipe;
   assign in_flight[0] = u_sequencer.issue_norm_last;
 
-  for (genvar stage = 0; stage < 7; stage++) begin : g_stage
+  for (genvar stage = 0; stage < 8; stage++) begin : g_stage
     assign in_flight[1 + stage] = u_sequencer.u_op_pipeline.valid[stage]
       && u_sequencer.u_op_pipeline.acc_last[stage]
       && u_sequencer.u_op_pipeline.acc_kind[2*stage +: 2] == KIND_NORM;
   end
 
-  assign in_flight[13:8] = normalizer_valid;
+  assign in_flight[14:9] = normalizer_valid;
 
   // PROPERTY
   // Registers start from any value. The reset is held for the first two core
@@ -190,7 +200,7 @@ module norm_lead_read_check (
 `ifndef CONTROL
     if (core_edges == 2'd2 && !reset) begin
       assert ($countones(in_flight) <= 1);
-      if (in_flight != 14'd0) assert (u_sequencer.state == GS_NORM_WAIT);
+      if (in_flight != 15'd0) assert (u_sequencer.state == GS_NORM_WAIT);
       if (u_sequencer.state != IDLE) assert (busy);
       for (int stage = 0; stage < 6; stage++) begin
         if (normalizer_valid[stage]) assert ((norm_lead ^ mutant_lead) == (stage % 2 == 0 ? 6'd4 : 6'd0));
@@ -221,10 +231,10 @@ module norm_lead_sequencer (
   input  logic [5:0]   norm_lead,
   input  logic         scale_valid,
   input  logic         scale_zero,
-  output logic [168:0] view
+  output logic [194:0] view
 );
 
-  localparam int VIEW_WIDTH = 169;
+  localparam int VIEW_WIDTH = 195;
 
   logic        cov_release;
   logic [1:0]  wgt_release;
@@ -237,9 +247,18 @@ module norm_lead_sequencer (
   logic        wgt_read;
   logic        wgt_buffer;
   logic [7:0]  wgt_address;
+  logic        cov_group_load;
+  logic        weight_group_load;
+  logic        basis_group_load;
+  logic [2:0]  group_pattern;
+  logic [1:0]  basis_group_slot;
   logic        lane_valid;
-  logic [1:0]  lane_x_select;
-  logic [1:0]  lane_y_select;
+  logic [4:0]  lane_x_select;
+  logic [2:0]  lane_x_group;
+  logic [2:0]  lane_x_tail;
+  logic [4:0]  lane_y_select;
+  logic [1:0]  lane_x_slot;
+  logic [1:0]  lane_y_slot;
   logic        lane_conj;
   logic [1:0]  lane_coef_index;
   logic [1:0]  lane_base_select;
@@ -254,7 +273,8 @@ module norm_lead_sequencer (
   logic        round_rq;
   logic [4:0]  rq_shift;
   logic        norm_valid;
-  logic        beat_load;
+  logic        lane_load;
+  logic [1:0]  lane_pattern;
   logic        output_push;
   logic        output_last;
   logic        coef_load;
@@ -281,10 +301,12 @@ module norm_lead_sequencer (
   assign view = {
     cov_release, wgt_release, basis_enable, basis_write, basis_address,
     cov_read, cov_bank, cov_address, wgt_read, wgt_buffer, wgt_address,
-    lane_valid, lane_x_select, lane_y_select, lane_conj, lane_coef_index, lane_base_select,
+    cov_group_load, weight_group_load, basis_group_load, group_pattern, basis_group_slot,
+    lane_valid, lane_x_select, lane_x_group, lane_x_tail, lane_y_select, lane_x_slot, lane_y_slot,
+    lane_conj, lane_coef_index, lane_base_select,
     lane_hold_load, lane_update, lane_update_first, lane_update_last, lane_update_scale,
     acc_load, acc_add, round_load, round_rq, rq_shift, norm_valid,
-    beat_load, output_push, output_last, coef_load, coef_index, element_load, element_slot,
+    lane_load, lane_pattern, output_push, output_last, coef_load, coef_index, element_load, element_slot,
     pattern_load, pattern_signs, issue_coef_last, issue_norm_last,
     busy, output_outstanding, status_valid_mask, status_zero_flags, status_weak_flags,
     status_iteration_jobs, status_projection_jobs, status_cov_frame_errors,
@@ -294,10 +316,12 @@ module norm_lead_sequencer (
   if ($bits({
     cov_release, wgt_release, basis_enable, basis_write, basis_address,
     cov_read, cov_bank, cov_address, wgt_read, wgt_buffer, wgt_address,
-    lane_valid, lane_x_select, lane_y_select, lane_conj, lane_coef_index, lane_base_select,
+    cov_group_load, weight_group_load, basis_group_load, group_pattern, basis_group_slot,
+    lane_valid, lane_x_select, lane_x_group, lane_x_tail, lane_y_select, lane_x_slot, lane_y_slot,
+    lane_conj, lane_coef_index, lane_base_select,
     lane_hold_load, lane_update, lane_update_first, lane_update_last, lane_update_scale,
     acc_load, acc_add, round_load, round_rq, rq_shift, norm_valid,
-    beat_load, output_push, output_last, coef_load, coef_index, element_load, element_slot,
+    lane_load, lane_pattern, output_push, output_last, coef_load, coef_index, element_load, element_slot,
     pattern_load, pattern_signs, issue_coef_last, issue_norm_last,
     busy, output_outstanding, status_valid_mask, status_zero_flags, status_weak_flags,
     status_iteration_jobs, status_projection_jobs, status_cov_frame_errors,
@@ -336,8 +360,8 @@ module norm_lead_sequencer_miter (
 
   logic         unread;
   logic [5:0]   masked_lead;
-  logic [168:0] original_view;
-  logic [168:0] masked_view;
+  logic [194:0] original_view;
+  logic [194:0] masked_view;
 
   assign unread = reset || !scale_valid;
 

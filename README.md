@@ -214,7 +214,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | Unit benches, model self-test, top-level bench, four-state reset simulation, the four proofs, the clock gate test, the crossing reset tests |
+| `make test` | Unit benches, model self-test, top-level bench, four-state reset simulation, the proofs, the clock gate test, the crossing reset tests |
 | `make ci` | What CI runs: cases regenerated and compared, `make test`, the function checks of `signoff`, and beside them the flow through global placement with its checks, `signoff --early` and the scan flush |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages into `build/flow/`; each stage restarts from the previous stage's database |
 | `make eco` | Hold repair on the routed layout with its sign-off extraction, incremental routing, fill and GDS (flow variant `eco`) |
@@ -223,7 +223,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run; `TIMING_SESSIONS` names another run's timing folder, `TIMING_ROOT` a checkout of that run's commit whose constraints its sessions read, and `TIMING_RUN` the run named in the excerpts' headers |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
-| `make formal`, `clock-gate` | The four proofs with their controls; the clock gate test with its memory macro check and its thirteen planted faults |
+| `make formal`, `clock-gate` | The five proofs with their controls, of which three do not yet build on the three-lane RTL (`tb/README.md`); the clock gate test with its memory macro and structure checks and its nineteen planted faults |
 | `make placed-image`, `routed-image`, `floorplan-image` | Layout pictures into `build/flow/`; the floorplan picture takes `FLOORPLAN_ODB`, by default the ECO layout |
 | `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
 | `make clock-census`, `clock-census-final`, `cts-trial` | Latency by gate depth, gates against their groups, port register branches, memories against their read captures and hold buffers, at the clock tree and on the signed-off layout; a trial of the tree on the placed database with extra tree builder arguments (`CTS_TRIAL_ARGS`), judged by the hold shortfall before repair |

@@ -8,34 +8,80 @@ eleven runs listed at its top, which are also the plusargs of
 
 ## Surviving mutants
 
-The whole sign-off run of run 16 (a clean checkout of `8587568`, RTL of
-`8bebd47` with one gate level) passes the mutant check, and six drawn
-mutants survive, because the tool judges them only with the sign-off
-bench and its own equivalence check, which does not settle them. None
-was removed by changing the design. Each is seen by a test or a proof of
-our own. The draw numbers are the tool's for that run, and they moved
-with the RTL against the earlier draw at `da171ec`.
+The sign-off tool's function checks on the three-lane RTL (`1f38146`,
+unchanged at `71b3b5f`) pass, and six drawn mutants survive, because the
+tool judges them only with the sign-off bench and its own equivalence
+check, which does not settle them. None was removed by changing the
+design or the draw. Each is seen by a test or a proof of our own. The
+draw numbers are the tool's for that run, and they moved with the RTL
+against run 16's draw of release 1.2.
+
+The run was `signoff run signoff/cnb.toml --only
+design,bench,coverage,mutants` (signoff 1.6d) on an export of `71b3b5f`
+whose pending list left out the `cnb:lock` row. With that row the tool
+stops before any check (`the lock can't be left open`), and the lock
+itself fails on the 11 regenerated `regs.hex` files until it is renewed.
+
+| Check | Result |
+|---|---|
+| design | 14 of 14 items |
+| bench | 11 runs pass, projection 192 cycles a beam, iteration 6,887 |
+| coverage | lines 99.4% (1,095 of 1,102), branches 98.4% (443 of 450) |
+| mutants | 26 of 30 caught (86.7%, bar 85%), control 18 of 20 (90%, bar 70%), four proved equivalent and replaced |
 
 | Draw | Mutant | Seen by | Make target |
 |---|---|---|---|
-| 6 | `cnb_rsqrt.sv:193`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
-| 12 | `cnb_cov_store.sv:35`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
-| 21 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
-| 96 | `cnb_sequencer.sv:580`, reset value of the beat counter bit 0 inverted | SymbiYosys miter `tests/formal/run_beat_reset_proof.sh` | `make formal` |
-| 97 | `cnb.sv:181`, sequencer busy stuck at 1 in the lane clock enable | clock gate test (its `lane_enable_busy` fault plants the same change) | `make clock-gate` |
-| 106 | `cnb_sequencer.sv:770`, `accept` stuck at 1 in the scale pass, in the next-state logic of `state` only | SymbiYosys proof `tests/formal/run_scale_proof.sh` | `make formal` |
+| 7 | `cnb_rsqrt.sv:193`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
+| 13 | `cnb_op_pipeline.sv:183`, the basis `y` term of the basis former's load stuck at 1 | former gate check of the clock gate test (its `basis_group_any_operation` fault plants the same change) | `make clock-gate` |
+| 14 | `cnb_cov_store.sv:37`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
+| 22 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
+| 95 | `cnb_op_pipeline.sv:272`, the R Q term of `write_due_next` stuck at 0 | SymbiYosys proof `tests/formal/run_rq_write_proof.sh` | `make formal` |
+| 101 | `cnb.sv:203`, sequencer busy stuck at 1 in the lane clock enable | clock gate test (its `lane_enable_busy` fault plants the same change) | `make clock-gate` |
 
-Mutants 21, 96 and 106 change no result. Of the other three, 6 shows at
-the normalizer's output and 12 and 97 only in power. The lane gate test
-enable mutant of the earlier draw (`cnb_clock_gate.sv:9`) was not drawn
-this time, and the clock gate test's `lane0_test_enable` fault still
-plants it. The covariance capture mutant of release 1.1
-(`cnb_cov_store.sv:54`) is no longer drawn, and its proof stays in
-`make formal`.
+Mutants 22 and 95 change no result. Of the other four, 7 shows at the
+normalizer's output and 13, 14 and 101 only in power. Release 1.2's
+survivors 96 (beat counter reset) and 106 (scale pass accept) were not
+drawn. Their proofs, and the covariance capture proof of release 1.1, do
+not build on the three-lane RTL: the sequencer counts groups and has no
+`beat` register any more, and its ports changed. They stay in
+`make formal` as failures until they are written again for the groups
+(see "Proofs and controls").
 
-All three targets are part of `make test`. At commit `1317fa5` we
-measured `make clock-gate` at 218 s, `make formal` at 232 s with its
-four proofs side by side and `make unit` at under a minute.
+All three targets are part of `make test`. On the three-lane RTL we
+measured `make clock-gate` at 305 s, `make unit` at 117 s, the norm lead
+proofs at 142 s and the R Q write proof at 8 s.
+
+### Basis former load
+
+Mutant 13 loads the basis former register on every operation instead of
+only on those that take a group from it. An operation that takes its
+group from a former loads it on the same edge, so a group loaded for
+any other operation is overwritten before it is read, and only power
+changes. The clock gate test read the former gate's load term from the
+former's own `group_load` input, which comes from the same decode, so it
+passed this mutant. It now takes the term from the lanes' controls,
+which load on the same edge as the former register, and checks the gate
+after that edge. `basis_group_any_operation.patch` must fail there on the
+basis former's group gate alone, and it does from the first iteration.
+
+### R Q write beside group 20
+
+Group 20 of a single-vector loop issues only when no result write takes
+the basis port in the next cycle, and `write_due_next` tells the
+sequencer so one cycle ahead, from an update word at stage 6 or an R Q
+word at stage 7. Mutant 95 drops the R Q term. In the R Q loop the word
+of rows `4k` to `4k + 3` is due 11 cycles after row `4k + 3`'s group 20,
+while the next row is at its first ten groups, and the loop waits for
+all its writes before the next phase starts. No R Q write therefore
+falls in the cycle after a group 20, and the term never acts.
+
+The proof takes the sequencer with all its inputs free and reset forced
+in the first cycle, and shows that in every cycle after one in which
+group 20 is offered (`op_valid` and `op_bypass`) out of reset, no R Q
+write is due. The mutant changes `accept` only in such a cycle pair, so
+it is equivalent. The control widens the window to the 12 cycles after
+group 20 and must be refuted. It is, at step 117, by row 3's write, due
+11 cycles after its group 20 with row 4 at group 9.
 
 ### Clock gate enables
 
@@ -129,7 +175,7 @@ The test takes 5 minutes for the RTL and its 19 faults.
 
 ### Memory macro enables
 
-Mutant 11 decodes every covariance read as a read of bank 1 as well. The
+Mutant 14 decodes every covariance read as a read of bank 1 as well. The
 bank 1 macro is then enabled and its capture register loads on every
 covariance read. The store's output still comes from the bank that was
 read, and a write never meets a read, so only power changes. The capture
@@ -214,7 +260,7 @@ run catches that.
 
 ### Normalizer multiplier
 
-Mutant 29 inverts bit 3 of the third input of the first adder at level 2
+Mutant 7 inverts bit 3 of the third input of the first adder at level 2
 of the multiplier tree. That bit is always 0, since the partial product
 rows that reach it start at bit 5. Inverting it adds 8 to both
 carry-save products, Tm times A and Y0 times C. The mantissa changes by 1
@@ -227,7 +273,7 @@ copy of `rtl/` and passes only if `tb_rsqrt` then reports a wrong result.
 
 ### Norm lead register
 
-Mutant 21 inverts bit 2 of the register's D input, which carries the
+Mutant 22 inverts bit 2 of the register's D input, which carries the
 reset value, the loaded value and the held value alike. The mutated
 register loads the leading-one position with bit 2 inverted and then
 toggles bit 2 on every core edge. The sequencer reads
@@ -259,9 +305,19 @@ and the third gives the miter's second sequencer a free norm lead in
 every cycle. These two need a real norm pass, which comes more than
 1,100 cycles after reset, so both cut the R Q pass to one row and the
 third also fixes the job to one dimension. They are refuted at the first
-norm result, about 70 and 90 cycles after reset. The first proof and its controls run
-with the clock as a free input and the gate cell's model, as the
-covariance hold proof does.
+norm result, at steps 157 and 117 on the three-lane RTL. The first proof
+and its controls run with the clock as a free input and the gate cell's
+model, as the covariance hold proof does.
+
+At three lanes the operation pipeline has eight stages before the
+normalizer, so the in-flight lemma spans the issue register, stages 0
+to 7 and the normalizer's six stages, and the miter compares the
+sequencer's 195 output bits. The pipeline keeps its lane fields in an
+array, which Yosys reads as a memory with no initial value. The miter
+maps it to flip-flops so that it starts from zeros with every other
+register. Without that, the two copies' `basis_group_slot` differ in the
+first cycle. The third control took 140 s of its 150 s limit with the
+other four runs beside it, which leaves little margin.
 
 ### Proofs and controls
 
@@ -269,3 +325,16 @@ Each proof script runs its proofs and controls in parallel. It passes
 only if every proof ends in PASS from the PDR engine and every control
 ends in FAIL on the expected assertion. A time-out, an undecided run, a
 missing tool or file fails the script.
+
+On the three-lane RTL the norm lead and R Q write proofs pass with their
+controls refuted. The other three fail, so `make formal` fails:
+
+- `run_scale_proof.sh`: the property names the sequencer's `beat`
+  register, which is gone, and elaboration stops.
+- `run_beat_reset_proof.sh`: the reset and job start loads of `beat`
+  that the script edits are not found.
+- `run_cov_hold_proof.sh`: `cov_hold_check.sv` connects the sequencer's
+  release 1.2 ports (`beat_load`), so the proof and its control do not
+  elaborate. The covariance store now feeds the covariance former, whose
+  held elements and register also take the store's output, so the
+  property needs those loads as well, not only the lanes'.
