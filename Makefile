@@ -30,8 +30,11 @@ reset-four-state:
 	bash tests/reset/run_reset.sh
 
 .PHONY: formal clock-gate crossing-reset
-# The proofs share nothing and run side by side; each log is printed when all have ended.
-FORMAL_PROOFS = scale beat_reset cov_hold norm_lead rq_write
+# The proofs run side by side on FORMAL_JOBS solver processes in all (the R Q write proof on its
+# own), and each log is printed when all have ended. The proofs' time-outs were measured with 4.
+FORMAL_PROOFS = norm_lead cov_hold scale beat_reset rq_write
+FORMAL_JOBS ?= 4
+formal: export FORMAL_JOBS := $(FORMAL_JOBS)
 formal:
 	mkdir -p build
 	for proof in $(FORMAL_PROOFS); do \

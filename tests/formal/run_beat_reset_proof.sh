@@ -8,6 +8,7 @@ fail() {
   exit 1
 }
 trap 'fail "command failed in line $LINENO: $BASH_COMMAND"' ERR
+source tests/formal/slots.sh
 
 command -v sby > /dev/null || fail "sby (SymbiYosys) not found on PATH"
 for file in rtl/cnb_sequencer.sv rtl/cnb_job_queue.sv rtl/cnb_op_pipeline.sv \
@@ -32,8 +33,9 @@ strip_checks() {
 strip_checks rtl/cnb_sequencer.sv "$work/cnb_sequencer.sv"
 strip_checks rtl/cnb_job_queue.sv "$work/cnb_job_queue.sv"
 
-# The reset value of beat is the first load after the loop block's reset
-# test, and the job start in IDLE is the first load after that state's label.
+# The reset value of the group counter is the first load after the loop
+# block's reset test, and the job start in IDLE is the first load after that
+# state's label.
 first_after() {
   awk -v start="$1" -v pattern="$2" \
     'found == 0 && $0 ~ start { found = 1; next }
@@ -45,20 +47,20 @@ loops=$(grep -n '^  // LOOPS$' "$work/cnb_sequencer.sv" | cut -d: -f1 || true)
 reset_line=$(tail -n +"$loops" "$work/cnb_sequencer.sv" \
   | awk '/^    if \(reset\) begin$/ { inside = 1; next }
          inside && /^    end else begin$/ { exit }
-         inside && /^      beat <= 4.d0;$/ { print NR; exit }')
-[ -n "$reset_line" ] || fail "reset value of beat not found in the loop block"
+         inside && /^      group <= 5.d0;$/ { print NR; exit }')
+[ -n "$reset_line" ] || fail "reset value of group not found in the loop block"
 reset_line=$((loops + reset_line - 1))
-idle_line=$(first_after "^        IDLE: begin$" "^            beat <= 4.d0;$")
-[ -n "$idle_line" ] || fail "load of beat at the job start not found"
-echo "beat reset in line $reset_line, load at the job start in line $idle_line of rtl/cnb_sequencer.sv"
+idle_line=$(first_after "^        IDLE: begin$" "^            group <= 5.d0;$")
+[ -n "$idle_line" ] || fail "load of group at the job start not found"
+echo "group reset in line $reset_line, load at the job start in line $idle_line of rtl/cnb_sequencer.sv"
 
 # MUTANT AND CONTROL
 # The mutant inverts bit 0 of the reset value. The control also removes the
 # load at the job start, so that a job starts from the reset value.
-sed -e "${reset_line}s/beat <= 4'd0;/beat <= 4'd1;/" \
+sed -e "${reset_line}s/group <= 5'd0;/group <= 5'd1;/" \
     -e 's/^module cnb_sequencer (/module cnb_sequencer_mutant (/' \
     "$work/cnb_sequencer.sv" > "$work/cnb_sequencer_mutant.sv"
-sed -e "${idle_line}s/beat <= 4'd0;//" \
+sed -e "${idle_line}s/group <= 5'd0;//" \
     "$work/cnb_sequencer_mutant.sv" > "$work/cnb_sequencer_control.sv"
 
 changed_lines() {
@@ -77,27 +79,32 @@ output_lines=$(echo "$header" | grep -c '^\s*output' || true)
   || fail "output ports of cnb_sequencer not read"
 view=$(sed -n '/^  assign view = {$/,/^  };$/p' tests/formal/beat_reset_miter.sv)
 for port in $outputs; do
-  echo "$view" | grep -qwE "${port}(_read)?" || fail "output $port is not in the view of beat_reset_miter.sv"
+  grep -qwE "${port}(_read)?" <<< "$view" || fail "output $port is not in the view of beat_reset_miter.sv"
 done
 
 property_line=$(grep -n 'assert (original_view == mutant_view)' tests/formal/beat_reset_miter.sv | cut -d: -f1 || true)
 [ "$(echo "$property_line" | wc -w)" -eq 1 ] || fail "property not found exactly once in beat_reset_miter.sv"
 
 # PROOF AND CONTROL
-# Both runs go in parallel, one process each. The sby time-out is in the
-# .sby file, the outer limit only catches a hung front end.
+# The runs go in parallel, one solver each, as far as the FORMAL_JOBS slots
+# allow. The sby time-outs are in the .sby file. The outer limit is 2 minutes
+# above the longest of them, so only a hung front end or trace replay meets it.
+sby_limit=$(sed -nE 's/^([a-z_~]+: )?timeout ([0-9]+)$/\2/p' tests/formal/beat_reset.sby | sort -n | tail -n 1)
+[ -n "$sby_limit" ] || fail "no time-out found in tests/formal/beat_reset.sby"
+outer_limit=$((sby_limit + 120))
+
 pids=()
 cleanup() {
   for pid in "${pids[@]}"; do
-    kill "$pid" 2> /dev/null || true
+    kill_tree "$pid"
   done
 }
 trap cleanup EXIT
 
-rm -rf "$work/proof" "$work/control"
+rm -rf "$work/proof" "$work/control" "$work/proof.log" "$work/control.log"
 start=$SECONDS
 for task in proof control; do
-  timeout -k 10 200 sby -f -j 1 -d "$work/$task" tests/formal/beat_reset.sby "$task" \
+  with_slot timeout -k 10 "$outer_limit" sby -f -j 1 -d "$work/$task" tests/formal/beat_reset.sby "$task" \
     > "$work/$task.log" 2>&1 &
   pids+=($!)
 done
@@ -125,17 +132,17 @@ errors=0
 
 # The proof must be a PASS from the PDR engine.
 if [ "$proof_rc" -ne 0 ] || [ "$proof_status" != PASS ] \
-    || ! grep -q "engine_0 (abc pdr) returned PASS" "$work/proof.log"; then
-  echo "FORMAL FAIL: beat reset miter did not pass (status $proof_status, exit code $proof_rc)" >&2
+    || ! grep -q "engine_0 (abc \([a-z]*; \)*pdr -l) returned PASS" "$work/proof.log"; then
+  echo "FORMAL FAIL: group reset miter did not pass (status $proof_status, exit code $proof_rc)" >&2
   errors=$((errors + 1))
 fi
 
 # The control must fail on the miter's assertion, named by the trace replay.
 if [ "$control_rc" -ne 2 ] || [ "$control_status" != FAIL ] \
-    || ! grep -q "failed assertion .* at beat_reset_miter.sv:$property_line\..* step [0-9]" "$work/control.log"; then
+    || ! grep -q "failed assertion .* at beat_reset_miter.sv:$property_line\..* steps\? [0-9]" "$work/control.log"; then
   echo "FORMAL FAIL: control without the load at the job start did not fail on the miter (status $control_status, exit code $control_rc)" >&2
   errors=$((errors + 1))
 fi
 
 [ "$errors" -eq 0 ] || exit 1
-echo "FORMAL PASS: the beat reset mutant changes no sequencer output, the control without the job start load is refuted"
+echo "FORMAL PASS: the group reset mutant changes no sequencer output, the control without the job start load is refuted"

@@ -8,10 +8,11 @@ fail() {
   exit 1
 }
 trap 'fail "command failed in line $LINENO: $BASH_COMMAND"' ERR
+source tests/formal/slots.sh
 
 command -v sby > /dev/null || fail "sby (SymbiYosys) not found on PATH"
 for file in rtl/cnb_stream_in.sv rtl/cnb_sequencer.sv rtl/cnb_job_queue.sv rtl/cnb_op_pipeline.sv \
-    rtl/cnb_cov_store.sv rtl/cnb_clock_gate.sv tests/models/ICGx1_ASAP7_75t_L.v \
+    rtl/cnb_cov_store.sv rtl/cnb_beat_former.sv rtl/cnb_clock_gate.sv tests/models/ICGx1_ASAP7_75t_L.v \
     tests/formal/cov_hold.sby tests/formal/cov_hold_check.sv tests/formal/cov_hold_store.svh; do
   [ -f "$file" ] || fail "$file not found"
 done
@@ -59,29 +60,50 @@ sed "s/^$enable_line\$/    assign capture_clock_enable = 1'b1;/" \
 [ "$(diff "$work/cnb_cov_store.sv" "$work/cnb_cov_store_gate.sv" | grep -c '^[<>]' || true)" -eq 2 ] \
   || fail "gate mutant differs from the store in other than its enable line"
 
-property_line=$(grep -n 'assert (cov_read_data == u_cov_store.shadow_read_data)' tests/formal/cov_hold_check.sv \
+# STALE GROUP
+# The sequencer takes groups 4m + 3, which read no word, with the pattern of
+# groups 4m + 1, so the former register takes two positions from a capture
+# that holds. The deep control runs this copy.
+pattern_line=$(grep -nxF "  assign former_pattern = group_last ? PATTERN_LAST : {1'b0, group_phase};" \
+  "$work/cnb_sequencer.sv" | cut -d: -f1 || true)
+[ "$(echo "$pattern_line" | wc -w)" -eq 1 ] || fail "former pattern not found exactly once in rtl/cnb_sequencer.sv"
+sed "${pattern_line}s/{1'b0, group_phase};/{1'b0, group_phase == 2'd3 ? 2'd1 : group_phase};/" \
+  "$work/cnb_sequencer.sv" > "$work/cnb_sequencer_stale.sv"
+[ "$(diff "$work/cnb_sequencer.sv" "$work/cnb_sequencer_stale.sv" | grep -c '^[<>]' || true)" -eq 2 ] \
+  || fail "stale group copy differs from the sequencer in other than its pattern line"
+
+property_line=$(grep -n 'assert (compared == shadow_compared)' tests/formal/cov_hold_check.sv \
   | cut -d: -f1 || true)
 [ "$(echo "$property_line" | wc -w)" -eq 1 ] || fail "property not found exactly once in cov_hold_check.sv"
+group_line=$(grep -n 'if (take_group) assert (group_fresh);' tests/formal/cov_hold_check.sv | cut -d: -f1 || true)
+[ "$(echo "$group_line" | wc -w)" -eq 1 ] || fail "former register timing not found exactly once in cov_hold_check.sv"
 hold_line=$(grep -n 'assert (u_cov_store.captured\[128\*i +: 128\] == u_cov_store.captured_before' \
   tests/formal/cov_hold_check.sv | cut -d: -f1 || true)
 [ "$(echo "$hold_line" | wc -w)" -eq 1 ] || fail "hold property not found exactly once in cov_hold_check.sv"
 
 # RUNS
-# The four runs go in parallel, one process each. The sby time-out is in the
-# .sby file, the outer limit only catches a hung front end.
+# The runs go in parallel, one solver each, as far as the FORMAL_JOBS slots
+# allow. The sby time-outs are in the .sby file. The outer limit is 2 minutes
+# above the longest of them, so only a hung front end or trace replay meets it.
+sby_limit=$(sed -nE 's/^([a-z_~]+: )?timeout ([0-9]+)$/\2/p' tests/formal/cov_hold.sby | sort -n | tail -n 1)
+[ -n "$sby_limit" ] || fail "no time-out found in tests/formal/cov_hold.sby"
+outer_limit=$((sby_limit + 120))
+
 pids=()
 cleanup() {
   for pid in "${pids[@]}"; do
-    kill "$pid" 2> /dev/null || true
+    kill_tree "$pid"
   done
 }
 trap cleanup EXIT
 
-tasks=(proof control hold gate)
-rm -rf "${tasks[@]/#/$work/}"
+tasks=(timing path stale control hold gate)
+for task in "${tasks[@]}"; do
+  rm -rf "${work:?}/$task" "$work/$task.log"
+done
 start=$SECONDS
 for task in "${tasks[@]}"; do
-  timeout -k 10 450 sby -f -j 1 -d "$work/$task" tests/formal/cov_hold.sby "$task" \
+  with_slot timeout -k 10 "$outer_limit" sby -f -j 1 -d "$work/$task" tests/formal/cov_hold.sby "$task" \
     > "$work/$task.log" 2>&1 &
   pids+=($!)
 done
@@ -109,24 +131,29 @@ done
 # VERDICT
 errors=0
 
-# Both proofs must be a PASS from the PDR engine.
-for task in proof hold; do
+# The three proofs must be a PASS from the PDR engine.
+for task in timing path hold; do
   if [ "${rc[$task]}" -ne 0 ] || [ "${status[$task]}" != PASS ] \
-      || ! grep -q "engine_0 (abc pdr) returned PASS" "$work/$task.log"; then
+      || ! grep -q "engine_0 (abc \([a-z]*; \)*pdr -l) returned PASS" "$work/$task.log"; then
     echo "FORMAL FAIL: $task did not pass (status ${status[$task]}, exit code ${rc[$task]})" >&2
     errors=$((errors + 1))
   fi
 done
 
-# The control must fail on the property itself, not on a lemma, and the gate
-# mutant on the hold property.
+# The every-cycle control must fail on the property itself, not on a lemma,
+# the stale group on the former register's timing and the gate mutant on the
+# hold property.
 refuted() {
   local task=$1 line=$2
   [ "${rc[$task]}" -eq 2 ] && [ "${status[$task]}" = FAIL ] \
-    && grep -q "failed assertion .* at cov_hold_check.sv:$line\..* step [0-9]" "$work/$task.log"
+    && grep -q "failed assertion .* at cov_hold_check.sv:$line\..* steps\? [0-9]" "$work/$task.log"
 }
 if ! refuted control "$property_line"; then
   echo "FORMAL FAIL: every-cycle control did not fail on the property (status ${status[control]}, exit code ${rc[control]})" >&2
+  errors=$((errors + 1))
+fi
+if ! refuted stale "$group_line"; then
+  echo "FORMAL FAIL: stale group control did not fail on the former register's timing (status ${status[stale]}, exit code ${rc[stale]})" >&2
   errors=$((errors + 1))
 fi
 if ! refuted gate "$hold_line"; then
@@ -135,4 +162,4 @@ if ! refuted gate "$hold_line"; then
 fi
 
 [ "$errors" -eq 0 ] || exit 1
-echo "FORMAL PASS: no held covariance capture value reaches a lane and the gated captures hold, every-cycle control and open gate refuted"
+echo "FORMAL PASS: no held covariance capture value reaches a lane and the gated captures hold, every-cycle and stale group controls and open capture gate refuted"

@@ -8,6 +8,7 @@ fail() {
   exit 1
 }
 trap 'fail "command failed in line $LINENO: $BASH_COMMAND"' ERR
+source tests/formal/slots.sh
 
 command -v sby > /dev/null || fail "sby (SymbiYosys) not found on PATH"
 command -v patch > /dev/null || fail "patch not found on PATH"
@@ -81,7 +82,7 @@ output_lines=$(echo "$header" | grep -c '^\s*output' || true)
   || fail "output ports of cnb_sequencer not read"
 view=$(sed -n '/^  assign view = {$/,/^  };$/p' tests/formal/norm_lead_check.sv)
 for port in $outputs; do
-  echo "$view" | grep -qw "$port" || fail "output $port is not in the sequencer view of norm_lead_check.sv"
+  grep -qw "$port" <<< "$view" || fail "output $port is not in the sequencer view of norm_lead_check.sv"
 done
 
 property_line() {
@@ -94,21 +95,28 @@ read_line=$(property_line 'assert (norm_lead == mutant_lead)')
 sequencer_line=$(property_line 'assert (original_view == masked_view)')
 
 # RUNS
-# The five runs go in parallel, one process each. The sby time-out is in the
-# .sby file, the outer limit only catches a hung front end.
+# The runs go in parallel, one solver each, as far as the FORMAL_JOBS slots
+# allow. The sby time-outs are in the .sby file. The outer limit is 2 minutes
+# above the longest of them, so only a hung front end or trace replay meets it.
+sby_limit=$(sed -nE 's/^([a-z_~]+: )?timeout ([0-9]+)$/\2/p' tests/formal/norm_lead.sby | sort -n | tail -n 1)
+[ -n "$sby_limit" ] || fail "no time-out found in tests/formal/norm_lead.sby"
+outer_limit=$((sby_limit + 120))
+
 pids=()
 cleanup() {
   for pid in "${pids[@]}"; do
-    kill "$pid" 2> /dev/null || true
+    kill_tree "$pid"
   done
 }
 trap cleanup EXIT
 
 tasks=(read read_reset read_load sequencer sequencer_control)
-rm -rf "${tasks[@]/#/$work/}"
+for task in "${tasks[@]}"; do
+  rm -rf "${work:?}/$task" "$work/$task.log"
+done
 start=$SECONDS
 for task in "${tasks[@]}"; do
-  timeout -k 10 200 sby -f -j 1 -d "$work/$task" tests/formal/norm_lead.sby "$task" \
+  with_slot timeout -k 10 "$outer_limit" sby -f -j 1 -d "$work/$task" tests/formal/norm_lead.sby "$task" \
     > "$work/$task.log" 2>&1 &
   pids+=($!)
 done
@@ -139,7 +147,7 @@ errors=0
 # Both proofs must be a PASS from the PDR engine.
 for task in read sequencer; do
   if [ "${rc[$task]}" -ne 0 ] || [ "${status[$task]}" != PASS ] \
-      || ! grep -q "engine_0 (abc \(scorr; \)\?pdr) returned PASS" "$work/$task.log"; then
+      || ! grep -q "engine_0 (abc \([a-z]*; \)*pdr\( -l\)\?) returned PASS" "$work/$task.log"; then
     echo "FORMAL FAIL: $task proof did not pass (status ${status[$task]}, exit code ${rc[$task]})" >&2
     errors=$((errors + 1))
   fi
@@ -149,7 +157,7 @@ done
 refuted() {
   local task=$1 line=$2
   [ "${rc[$task]}" -eq 2 ] && [ "${status[$task]}" = FAIL ] \
-    && grep -q "failed assertion .* at norm_lead_check.sv:$line\..* step [0-9]" "$work/$task.log"
+    && grep -q "failed assertion .* at norm_lead_check.sv:$line\..* steps\? [0-9]" "$work/$task.log"
 }
 if ! refuted read_reset "$read_line"; then
   echo "FORMAL FAIL: gate without reset did not fail on the read property (status ${status[read_reset]}, exit code ${rc[read_reset]})" >&2

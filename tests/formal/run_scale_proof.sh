@@ -8,6 +8,7 @@ fail() {
   exit 1
 }
 trap 'fail "command failed in line $LINENO: $BASH_COMMAND"' ERR
+source tests/formal/slots.sh
 
 # OPTIONS
 sequencer=rtl/cnb_sequencer.sv
@@ -56,20 +57,25 @@ property_line=$(grep -n 'assert (accept)' "$work/cnb_sequencer.sv" | cut -d: -f1
 [ "$(echo "$property_line" | wc -w)" -eq 1 ] || fail "property not found exactly once in $work/cnb_sequencer.sv"
 
 # PROOF AND CONTROL
-# Both runs go in parallel on two processes each. The sby timeouts are in the
-# .sby file, the outer limit only catches a hung front end.
+# The runs go in parallel, one solver each, as far as the FORMAL_JOBS slots
+# allow. The sby time-outs are in the .sby file. The outer limit is 2 minutes
+# above the longest of them, so only a hung front end or trace replay meets it.
+sby_limit=$(sed -nE 's/^([a-z_~]+: )?timeout ([0-9]+)$/\2/p' tests/formal/scale_accept.sby | sort -n | tail -n 1)
+[ -n "$sby_limit" ] || fail "no time-out found in tests/formal/scale_accept.sby"
+outer_limit=$((sby_limit + 120))
+
 pids=()
 cleanup() {
   for pid in "${pids[@]}"; do
-    kill "$pid" 2> /dev/null || true
+    kill_tree "$pid"
   done
 }
 trap cleanup EXIT
 
-rm -rf "$work/proof" "$work/control"
+rm -rf "$work/proof" "$work/control" "$work/proof.log" "$work/control.log"
 start=$SECONDS
 for task in proof control; do
-  timeout -k 10 200 sby -f -j 2 -d "$work/$task" tests/formal/scale_accept.sby "$task" \
+  with_slot timeout -k 10 "$outer_limit" sby -f -j 1 -d "$work/$task" tests/formal/scale_accept.sby "$task" \
     > "$work/$task.log" 2>&1 &
   pids+=($!)
 done
@@ -97,18 +103,18 @@ errors=0
 
 # The proof must be a PASS from the PDR engine.
 if [ "$proof_rc" -ne 0 ] || [ "$proof_status" != PASS ] \
-    || ! grep -q "engine_0 (abc pdr) returned PASS" "$work/proof.log"; then
-  echo "FORMAL FAIL: beat 15 proof did not pass (status $proof_status, exit code $proof_rc)" >&2
+    || ! grep -q "engine_0 (abc \([a-z]*; \)*pdr -l) returned PASS" "$work/proof.log"; then
+  echo "FORMAL FAIL: group 21 proof did not pass (status $proof_status, exit code $proof_rc)" >&2
   errors=$((errors + 1))
 fi
 
 # The control must fail on the inserted assertion. The assertion is named
 # only by the simulation replay of the PDR trace, so this also checks the trace.
 if [ "$control_rc" -ne 2 ] || [ "$control_status" != FAIL ] \
-    || ! grep -q "failed assertion .* at cnb_sequencer.sv:$property_line\..* step [0-9]" "$work/control.log"; then
-  echo "FORMAL FAIL: beat 8 control did not fail on the property (status $control_status, exit code $control_rc)" >&2
+    || ! grep -q "failed assertion .* at cnb_sequencer.sv:$property_line\..* steps\? [0-9]" "$work/control.log"; then
+  echo "FORMAL FAIL: group 10 control did not fail on the property (status $control_status, exit code $control_rc)" >&2
   errors=$((errors + 1))
 fi
 
 [ "$errors" -eq 0 ] || exit 1
-echo "FORMAL PASS: scale pass beat 15 always accepted after reset, beat 8 control refuted"
+echo "FORMAL PASS: scale pass group 21 always accepted after reset, group 10 control refuted"

@@ -5,6 +5,5 @@
 
   always_comb begin
     if (!formal_started) assume (reset);
-    if (formal_started && !reset && state == GS_SCALE && beat == `SCALE_BEAT) assert (accept);
+    if (formal_started && !reset && state == GS_SCALE && group == `SCALE_GROUP) assert (accept);
   end
-
