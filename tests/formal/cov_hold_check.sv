@@ -373,9 +373,10 @@ endmodule
 // registers loads the macro data whenever the real ones do and takes a free
 // value in every other cycle, and a second former takes it in place of the
 // store's output, with the same controls. In every cycle where a lane takes a
-// covariance element, both give the same. The every-cycle control compares
-// the store's output in every cycle instead, and must fail. Held values do
-// show there, from reset on and after the last read of a burst.
+// covariance element, both give the same. The controls leave out the
+// lemmas. The every-cycle control compares the store's output in every cycle
+// instead, and must fail. Held values do show there, from reset on and after
+// the last read of a burst.
 //
 // Scan shift is not functional operation, so scan_en is low out of reset. In
 // shift the gates would reload the held elements from captures that hold, and
@@ -519,7 +520,7 @@ module cov_path_check (
       if (take_bypass) assume (read_new);
       if (take_group) assume (group_fresh);
       if (take_tail) assume (held_fresh);
-`ifndef EVERY_CYCLE
+`ifndef CONTROL
       for (int i = 0; i < 4; i++) begin
         if (u_cov_store.loaded[i])
           assert (u_cov_store.captured[128*i +: 128] == u_cov_store.shadow_captured[128*i +: 128]);

@@ -72,6 +72,17 @@ sed "${pattern_line}s/{1'b0, group_phase};/{1'b0, group_phase == 2'd3 ? 2'd1 : g
 [ "$(diff "$work/cnb_sequencer.sv" "$work/cnb_sequencer_stale.sv" | grep -c '^[<>]' || true)" -eq 2 ] \
   || fail "stale group copy differs from the sequencer in other than its pattern line"
 
+# HELD ELEMENTS MUTANT
+# The former's held elements load on every edge, so they also take the capture
+# where it holds. The held element control runs this copy.
+held_line='      assign held_clock_enable = word_new || reset;'
+[ "$(grep -cxF "$held_line" rtl/cnb_beat_former.sv || true)" -eq 1 ] \
+  || fail "held element clock enable of one slot not found exactly once in rtl/cnb_beat_former.sv"
+sed "s/^$held_line\$/      assign held_clock_enable = 1'b1;/" \
+  rtl/cnb_beat_former.sv > "$work/cnb_beat_former_open.sv"
+[ "$(diff rtl/cnb_beat_former.sv "$work/cnb_beat_former_open.sv" | grep -c '^[<>]' || true)" -eq 2 ] \
+  || fail "held element mutant differs from the former in other than its enable line"
+
 property_line=$(grep -n 'assert (compared == shadow_compared)' tests/formal/cov_hold_check.sv \
   | cut -d: -f1 || true)
 [ "$(echo "$property_line" | wc -w)" -eq 1 ] || fail "property not found exactly once in cov_hold_check.sv"
@@ -97,7 +108,7 @@ cleanup() {
 }
 trap cleanup EXIT
 
-tasks=(timing path stale control hold gate)
+tasks=(timing path stale control held hold gate)
 for task in "${tasks[@]}"; do
   rm -rf "${work:?}/$task" "$work/$task.log"
 done
@@ -140,9 +151,9 @@ for task in timing path hold; do
   fi
 done
 
-# The every-cycle control must fail on the property itself, not on a lemma,
-# the stale group on the former register's timing and the gate mutant on the
-# hold property.
+# The every-cycle and held element controls must fail on the property itself,
+# not on a lemma, the stale group on the former register's timing and the gate
+# mutant on the hold property.
 refuted() {
   local task=$1 line=$2
   [ "${rc[$task]}" -eq 2 ] && [ "${status[$task]}" = FAIL ] \
@@ -156,10 +167,14 @@ if ! refuted stale "$group_line"; then
   echo "FORMAL FAIL: stale group control did not fail on the former register's timing (status ${status[stale]}, exit code ${rc[stale]})" >&2
   errors=$((errors + 1))
 fi
+if ! refuted held "$property_line"; then
+  echo "FORMAL FAIL: held elements loaded on every edge did not fail on the property (status ${status[held]}, exit code ${rc[held]})" >&2
+  errors=$((errors + 1))
+fi
 if ! refuted gate "$hold_line"; then
   echo "FORMAL FAIL: capture gate left open did not fail on the hold property (status ${status[gate]}, exit code ${rc[gate]})" >&2
   errors=$((errors + 1))
 fi
 
 [ "$errors" -eq 0 ] || exit 1
-echo "FORMAL PASS: no held covariance capture value reaches a lane and the gated captures hold, every-cycle and stale group controls and open capture gate refuted"
+echo "FORMAL PASS: no held covariance capture value reaches a lane and the gated captures hold, every-cycle, stale group and open held element controls and open capture gate refuted"

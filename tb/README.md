@@ -159,8 +159,11 @@ The data path check holds `scan_en` low out of reset, which the release
 reload from captures that hold. The RTL then carries the same word, but
 the second set of capture registers cannot follow it.
 
-Three controls must be refuted. The every-cycle control compares the
+Four controls must be refuted. The every-cycle control compares the
 store's output in every cycle and fails at the first cycle after reset.
+The held element control loads the former's held elements on every edge,
+so that they also take a capture that holds, and fails at step 9 of the
+data path check.
 The stale group control runs a copy of the sequencer that takes groups
 4m + 3, which read no word, with the pattern of groups 4m + 1, so the
 former register takes two positions from a capture that holds. It fails
@@ -274,4 +277,5 @@ Each proof script runs its proofs and controls side by side, within the
 solver slots that the four scripts share. It passes only if every proof
 ends in PASS from the PDR engine and every control ends in FAIL on the
 expected assertion. A time-out, an undecided run, a missing tool or file
-fails the script.
+fails the script. `tests/formal/README.md` lists the runs with their
+times and time-outs.
