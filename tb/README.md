@@ -8,34 +8,80 @@ eleven runs listed at its top, which are also the plusargs of
 
 ## Surviving mutants
 
-The whole sign-off run of run 16 (a clean checkout of `8587568`, RTL of
-`8bebd47` with one gate level) passes the mutant check, and six drawn
-mutants survive, because the tool judges them only with the sign-off
-bench and its own equivalence check, which does not settle them. None
-was removed by changing the design. Each is seen by a test or a proof of
-our own. The draw numbers are the tool's for that run, and they moved
-with the RTL against the earlier draw at `da171ec`.
+The sign-off tool's function checks on the three-lane RTL (`1f38146`,
+unchanged at `71b3b5f`) pass, and six drawn mutants survive, because the
+tool judges them only with the sign-off bench and its own equivalence
+check, which does not settle them. None was removed by changing the
+design or the draw. Each is seen by a test or a proof of our own. The
+draw numbers are the tool's for that run, and they moved with the RTL
+against run 16's draw of release 1.2.
+
+The run was `signoff run signoff/cnb.toml --only
+design,bench,coverage,mutants` (signoff 1.6d) on an export of `71b3b5f`
+whose pending list left out the `cnb:lock` row. With that row the tool
+stops before any check (`the lock can't be left open`), and the lock
+itself fails on the 11 regenerated `regs.hex` files until it is renewed.
+
+| Check | Result |
+|---|---|
+| design | 14 of 14 items |
+| bench | 11 runs pass, projection 192 cycles a beam, iteration 6,887 |
+| coverage | lines 99.4% (1,095 of 1,102), branches 98.4% (443 of 450) |
+| mutants | 26 of 30 caught (86.7%, bar 85%), control 18 of 20 (90%, bar 70%), four proved equivalent and replaced |
 
 | Draw | Mutant | Seen by | Make target |
 |---|---|---|---|
-| 6 | `cnb_rsqrt.sv:193`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
-| 12 | `cnb_cov_store.sv:35`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
-| 21 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
-| 96 | `cnb_sequencer.sv:580`, reset value of the beat counter bit 0 inverted | SymbiYosys miter `tests/formal/run_beat_reset_proof.sh` | `make formal` |
-| 97 | `cnb.sv:181`, sequencer busy stuck at 1 in the lane clock enable | clock gate test (its `lane_enable_busy` fault plants the same change) | `make clock-gate` |
-| 106 | `cnb_sequencer.sv:770`, `accept` stuck at 1 in the scale pass, in the next-state logic of `state` only | SymbiYosys proof `tests/formal/run_scale_proof.sh` | `make formal` |
+| 7 | `cnb_rsqrt.sv:193`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
+| 13 | `cnb_op_pipeline.sv:183`, the basis `y` term of the basis former's load stuck at 1 | former gate check of the clock gate test (its `basis_group_any_operation` fault plants the same change) | `make clock-gate` |
+| 14 | `cnb_cov_store.sv:37`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
+| 22 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
+| 95 | `cnb_op_pipeline.sv:272`, the R Q term of `write_due_next` stuck at 0 | SymbiYosys proof `tests/formal/run_rq_write_proof.sh` | `make formal` |
+| 101 | `cnb.sv:203`, sequencer busy stuck at 1 in the lane clock enable | clock gate test (its `lane_enable_busy` fault plants the same change) | `make clock-gate` |
 
-Mutants 21, 96 and 106 change no result. Of the other three, 6 shows at
-the normalizer's output and 12 and 97 only in power. The lane gate test
-enable mutant of the earlier draw (`cnb_clock_gate.sv:9`) was not drawn
-this time, and the clock gate test's `lane0_test_enable` fault still
-plants it. The covariance capture mutant of release 1.1
-(`cnb_cov_store.sv:54`) is no longer drawn, and its proof stays in
-`make formal`.
+Mutants 22 and 95 change no result. Of the other four, 7 shows at the
+normalizer's output and 13, 14 and 101 only in power. Release 1.2's
+survivors 96 (beat counter reset) and 106 (scale pass accept) were not
+drawn. Their proofs, and the covariance capture proof of release 1.1, do
+not build on the three-lane RTL: the sequencer counts groups and has no
+`beat` register any more, and its ports changed. They stay in
+`make formal` as failures until they are written again for the groups
+(see "Proofs and controls").
 
-All three targets are part of `make test`. At commit `1317fa5` we
-measured `make clock-gate` at 218 s, `make formal` at 232 s with its
-four proofs side by side and `make unit` at under a minute.
+All three targets are part of `make test`. On the three-lane RTL we
+measured `make clock-gate` at 305 s, `make unit` at 117 s, the norm lead
+proofs at 142 s and the R Q write proof at 8 s.
+
+### Basis former load
+
+Mutant 13 loads the basis former register on every operation instead of
+only on those that take a group from it. An operation that takes its
+group from a former loads it on the same edge, so a group loaded for
+any other operation is overwritten before it is read, and only power
+changes. The clock gate test read the former gate's load term from the
+former's own `group_load` input, which comes from the same decode, so it
+passed this mutant. It now takes the term from the lanes' controls,
+which load on the same edge as the former register, and checks the gate
+after that edge. `basis_group_any_operation.patch` must fail there on the
+basis former's group gate alone, and it does from the first iteration.
+
+### R Q write beside group 20
+
+Group 20 of a single-vector loop issues only when no result write takes
+the basis port in the next cycle, and `write_due_next` tells the
+sequencer so one cycle ahead, from an update word at stage 6 or an R Q
+word at stage 7. Mutant 95 drops the R Q term. In the R Q loop the word
+of rows `4k` to `4k + 3` is due 11 cycles after row `4k + 3`'s group 20,
+while the next row is at its first ten groups, and the loop waits for
+all its writes before the next phase starts. No R Q write therefore
+falls in the cycle after a group 20, and the term never acts.
+
+The proof takes the sequencer with all its inputs free and reset forced
+in the first cycle, and shows that in every cycle after one in which
+group 20 is offered (`op_valid` and `op_bypass`) out of reset, no R Q
+write is due. The mutant changes `accept` only in such a cycle pair, so
+it is equivalent. The control widens the window to the 12 cycles after
+group 20 and must be refuted. It is, at step 117, by row 3's write, due
+11 cycles after its group 20 with row 4 at group 9.
 
 ### Clock gate enables
 
@@ -51,9 +97,10 @@ It drives the block through the ports with the first configuration of
 the workload case, covariance frame 0 and both weight frames, holds
 `out_tready` low 11 of every 17 cycles in the first projection so that
 every FIFO entry takes beats, and checks the 512 output beats against
-the case. It checks all 58 gates of the design: the unit gates
-(`u_clock_gate`) of the four lanes, the normalizer and the output FIFO,
-and 52 group gates.
+the case. It checks all 58 gates of the three-lane design: the unit
+gates (`u_clock_gate`) of the three lanes, the normalizer and the output
+FIFO, and 53 group gates, among them the group and held element gates
+of the three beat formers and the word former's spill gate.
 
 - Each gate's load term is computed in the bench from the unit's own
   ports and state, written out again from the specification's "Clock
@@ -64,6 +111,17 @@ and 52 group gates.
   reset is set, and every edge while `scan_en` is high. The term of a
   group gate in a lane, the normalizer or the FIFO is ANDed with its
   unit's enable.
+- The held element gates take a read of their path two edges earlier,
+  from the stores' ports, on the basis path only for the vector slot in
+  address bits 5:4 of that read. The word slots and the spill take the
+  word former table against `lane_pattern`.
+- A former's own load input comes from the same decode as its gate, so
+  a wrong decode would pass a term read from it. The former register
+  loads on the edge on which the lanes' controls take the operation, so
+  each former gate is checked after that edge against the controls: a
+  valid operation whose `x` takes the path's former register, or on the
+  weight path a weight base, or on the basis path a basis `y`, a basis
+  base or a hold register load.
 - The sequencer never issues work to a stopped unit, so no job tests
   that AND. In 48 idle cycles the bench forces every load term of those
   units on, at the units' ports and at the pipeline and pointer
@@ -76,11 +134,22 @@ and 52 group gates.
   while the covariance frame streams in, no gate may pass any edge.
 - Every gate must have been seen open on its load term and closed, and
   each group gate of a unit with its term set while the unit was
-  stopped. The run at commit `1317fa5` checked 9,672 cycles with work or
-  reset, 4,585 idle cycles and 100 with `scan_en` high.
+  stopped. The run on the RTL of `1f38146` checked 12,811 cycles with work or
+  reset, 4,559 idle cycles and 100 with `scan_en` high. The spill gate
+  was open in 462 of them and each basis slot's held element gate in
+  2,176 to 2,208.
 - The gates are listed twice, from a Yosys elaboration with the wrapper
   as a black box and from a module bound into every wrapper instance in
   the simulation, and both lists must equal the bench's.
+- On the same elaboration, `tests/clock_gate/gate_structure.py` checks
+  the rules that no edge shows: each gate's clock pin on `core_clk` and
+  its test enable on `scan_en` through port connections alone, its
+  enable a signal named `<group>_clock_enable` (`clock_enable` for a
+  unit gate), a gated clock that drives flip-flop clock pins and
+  nothing else, and exactly the registers of the gate's row in the
+  "Group gates" table on a group gate's clock. A unit gate may clock
+  only registers of its own unit and none of a group. On the RTL of
+  `1f38146` the 58 gates and 6,447 flip-flop bits pass.
 
 The script applies each planted fault as a patch from `tests/clock_gate/`
 to a copy of `rtl/` in `build/clock_gate/`. It passes only if the RTL
@@ -88,18 +157,25 @@ passes and each fault is caught on the gate or macro it targets:
 
 | Fault | Caught by |
 |---|---|
-| Lane 0 unit gate test enable stuck at 1 (mutant 18) | idle window, on that gate alone |
-| Lane enable stuck at 1 (mutant 95) | idle window |
-| Group gate stuck open: lane 2 operand, FIFO entry 1, covariance bank 2 capture, beat slot 3, rounded value | cycle check, on that gate alone |
+| Lane 0 unit gate test enable stuck at 1 | idle window, on that gate alone |
+| Lane enable stuck at 1 (mutant 101) | idle window |
+| Group gate stuck open: lane 2 operand, FIFO entry 1, covariance bank 2 capture, word slot 3, spill, rounded value | cycle check, on that gate alone |
 | FIFO entry 2 stuck shut | cycle check, on that gate alone |
+| Basis slot 2's held elements loaded on every basis read | cycle check, on that gate alone |
+| Basis former group gate without the reset in its enable | cycle check in reset, on that gate alone |
+| Basis former register loaded by every operation (mutant 13) | cycle check, on that gate alone |
 | Normalizer input gate without the unit enable | cycle check in the forced window, on that gate alone |
 | FIFO entry 0 gate behind the FIFO's unit gate | clock pin check alone |
 | Extra gate, extra macro | both inventories |
-| Bank 1 read decode (mutant 11) | macro enable check and its capture gate |
+| Bank 1 read decode (mutant 14) | macro enable check and its capture gate |
+| Spill's high half clocked by word slot 3's gate | structure check on those two gates, the bench passes |
+| Spill gate's enable renamed | structure check on that gate, the bench passes |
+
+The test takes 5 minutes for the RTL and its 19 faults.
 
 ### Memory macro enables
 
-Mutant 11 decodes every covariance read as a read of bank 1 as well. The
+Mutant 14 decodes every covariance read as a read of bank 1 as well. The
 bank 1 macro is then enabled and its capture register loads on every
 covariance read. The store's output still comes from the bank that was
 read, and a write never meets a read, so only power changes. The capture
@@ -218,7 +294,7 @@ one dimension.
 
 ### Normalizer multiplier
 
-Mutant 29 inverts bit 3 of the third input of the first adder at level 2
+Mutant 7 inverts bit 3 of the third input of the first adder at level 2
 of the multiplier tree. That bit is always 0, since the partial product
 rows that reach it start at bit 5. Inverting it adds 8 to both
 carry-save products, Tm times A and Y0 times C. The mantissa changes by 1
@@ -231,7 +307,7 @@ copy of `rtl/` and passes only if `tb_rsqrt` then reports a wrong result.
 
 ### Norm lead register
 
-Mutant 21 inverts bit 2 of the register's D input, which carries the
+Mutant 22 inverts bit 2 of the register's D input, which carries the
 reset value, the loaded value and the held value alike. The mutated
 register loads the leading-one position with bit 2 inverted and then
 toggles bit 2 on every core edge. The sequencer reads
@@ -278,4 +354,5 @@ solver slots that the four scripts share. It passes only if every proof
 ends in PASS from the PDR engine and every control ends in FAIL on the
 expected assertion. A time-out, an undecided run, a missing tool or file
 fails the script. `tests/formal/README.md` lists the runs with their
-times and time-outs.
+times and time-outs. The R Q write proof (`run_rq_write_proof.sh`) runs
+beside the four on its own processes.
