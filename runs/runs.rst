@@ -174,3 +174,13 @@ Runs
      - 0
      - 9,125
      - ``r17_release.rst``
+   * - 18
+     - ``71b3b5f`` (release 1.3 freeze) to routing; ECO and sign-off from ``88c73a0`` (same flow inputs)
+     - Clean checkout of the three-lane design to GDS; the hold ECO stopped at 702 routing violations; whole sign-off run on the routed layout before it (FAIL: lock, frozen, port skew, die area goal, record)
+     - +23.9 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off, FF)
+     - 0
+     - 0
+     - 8,561
+     - ``r18_three_lanes.rst``

@@ -5,7 +5,8 @@ Gulbene-CNB is the cross-link interference nulling beamformer of a
 (1.0625 GHz) on `core_clk`. It tracks up to four aggressor directions
 of a 64x64 complex covariance by orthogonal iteration and Gram-Schmidt,
 and projects each receive beam weight vector into the null space of
-that subspace. Four complex multiply-accumulate lanes, a 40-bit
+that subspace. Three complex multiply-accumulate lanes (four in
+release 1.2), a 40-bit
 accumulator, a seed-table normalizer and a sequencer work on seven
 256x128 SRAMs, behind two AXI4-Stream inputs, one AXI4-Stream output
 and a register ring on `ring_clk`.
@@ -113,21 +114,78 @@ all, 1,820 of them named at the top (run 13: 8,044 and 6,075; 1.1:
 `runs/r16_clock_tree.rst`.
 
 The requirements estimate about 50,000 placed cells. Release 1.2 is
-still larger at four lanes. Each lane is about 12,600 cells, most of it
-the complex multiplier, whose carry-save stage registers placed timing
-needs and whose delay mapping sets the clock. The rest of the block is
-near its first estimate (specification, "Size"). Three lanes need a
-beat former between the memories' four-element words and the lanes,
-which takes the spare turnaround stage (9 cycles against at most 9).
-Derived from the schedules, they give 193 cycles a beam and 6,919 an
-iteration against the three-lane limits of 213 and 7,466. From the
-synthesis of `8bebd47` they come to about 60,500 cells synthesized and
-69,000 placed, against 67,840 synthesized at four lanes, so they would
-still not reach 50,000 and the design stays at four lanes
-(specification, "Three lanes" under "Size"). The planned size is
-corrected to the measured figures, and the design was neither padded
-nor cut. The sign-off limits' 100,000 cells is the ceiling on the cell
-count.
+larger at four lanes. Each lane is about 12,600 cells, most of it the
+complex multiplier, whose carry-save stage registers placed timing
+needs and whose delay mapping sets the clock. `LANES` is therefore set
+to the count in the accepted range (3 to 6) that comes nearest the
+estimate, three, and the planned size is corrected at that count
+(specification, "Three lanes" under "Size"): 62,766 synthesized cells
+at the release 1.3 freeze and 67,239 placed in run 18, against 67,840
+and 72,864 at four lanes. No lane count in the range reaches 50,000.
+The design was neither padded nor cut. The sign-off limits' 100,000
+cells is the ceiling on the cell count.
+
+## Release 1.3: three lanes, in progress
+
+Release 1.3 is the three-lane derivative on its own, smaller outline.
+Release 1.2 stays the signed-off release until 1.3 signs off. Its
+figures below come from run 18 (`runs/r18_three_lanes.rst`): a clean
+checkout of the freeze commit `71b3b5f` to the routed layout, and the
+ECO and whole sign-off run from a clean checkout of `88c73a0`, which
+changes no flow input.
+
+Closed for 1.3:
+- Specification before the RTL: grouping (lane l of group g takes
+  element 3g + l, 22 groups), the beat formers with held elements, the
+  last word's bypass with its cycle tables, the word former with its
+  spill, the schedules, the new gates, resets and Size; the interface
+  restates the ID register (0x434E_0301) and the output beat pattern.
+  Reviewed by reading against the requirements: rows L1 to L5 and M1 to
+  M9 of `doc/design_review.rst`, each with its fix and test.
+- Model at three lanes. The cases generated again differ from the
+  locked ones only in the ID register word (61 records).
+- RTL at three lanes, frozen at `1f38146` (outline from its synthesis
+  at `71b3b5f`). The locked bench passes its 11 runs: 192 cycles a beam
+  and 6,887 an iteration (limits 213 and 7,466; 144 and 5,165 scaled to
+  four lanes against 160 and 5,600).
+- Turnaround counted from the first read of the formed vector's last
+  word in the pass that forms it: 9 cycles for projection and
+  Gram-Schmidt coefficients in every bench run, 14 for the normalizer
+  (`make turnaround`, the planted one-stage fault reads 10 and fails).
+  Release 1.2 restated by the same count: 8 and 9.
+- Own checks on the three-lane RTL: unit benches for both formers from
+  the specification, each failing on six planted RTL faults; the five
+  proofs with their controls and time-outs set from loaded-machine
+  times (`tests/formal/README.md`); the clock gate test over all 58
+  gates with 19 planted faults; crossing reset tests; four-state reset;
+  the sign-off tool's function checks (coverage 99.4% of lines,
+  mutants 26 of 30 and 18 of 20, each survivor seen by an own check).
+- Trial synthesis 62,766 cells against 67,840 at four lanes, so three
+  lanes go on.
+- Run 18 to the routed layout: placed timing +55.1 ps, every datapath
+  register class with at least +81.6 ps (`runs/excerpts/placed_paths.txt`),
+  routing with no violation. Its sign-off run passed 26 checks: DRC,
+  LVS, slack in both modes at every corner (setup +23.9 ps at SS, hold
+  +2.6 ps at FF), IR drop 1.54%, power 65.2 mW, clock pin slew 45.0 ps,
+  and the floorplan, scan flush (17 chains) and accumulator (+339.4 ps)
+  checks on that layout.
+
+Open for 1.3 (`signoff/pending` lists each with its figure):
+- The hold ECO's routing stalled at 702 violations after freeing the
+  nets beside the 16 new buffers, so the sign-off run was made on the
+  layout before it (`frozen` then compares that layout with itself).
+  Hold there is +2.6 ps at FF, against the ECO's 10 ps margin.
+- Port skew 48.8 ps against 47.05 (one of 450 port registers).
+- The die area goal still carries release 1.2's outline (1.3: 35,559.8
+  um2); `lock` fails until the locked cases are renewed from `23ed3af`.
+  The sign-off tool refuses a pending row for `lock`, so it is not in
+  `signoff/pending`.
+- `runs/signoff.csv` holds release 1.2's figures until 1.3 signs off.
+- Lane regions were weighed at the clock tree (run 18, mixed: lower
+  latency and port spread, wider register spread, later ring clock) and
+  not routed, so they are not taken.
+- No views and no integration notes for 1.3 yet; the floorplan picture
+  is release 1.2's.
 
 ## What is closed and what is open
 
@@ -188,6 +246,12 @@ Open, and written down:
 
 ## RTL freeze
 
+Release 1.3's RTL is frozen at `1f38146`. Its synthesis (62,766 cells,
+7,645 um2, 8,108 um2 with scan flip-flops) sets the outline at 54% in
+`flow/floorplan.py` at `71b3b5f`: core 213.354 x 162.840 um (1.31:1),
+die 215.514 x 165.000 um, 35,559.8 um2. The table below is release
+1.2's.
+
 Release 1.2's RTL was frozen at commit `2156d88` and its outline set
 from that synthesis at `2043d34`. Run 13 found the clock gates in
 series, and the RTL was frozen again at `8bebd47` (one gate level,
@@ -223,6 +287,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run; `TIMING_SESSIONS` names another run's timing folder, `TIMING_ROOT` a checkout of that run's commit whose constraints its sessions read, and `TIMING_RUN` the run named in the excerpts' headers |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
+| `make placed-paths` | Worst setup paths into the three-lane datapath's register classes on the placed database (`FLOW_WORK` may name another run's flow folder) |
 | `make formal`, `clock-gate` | The five proofs with their controls, of which three do not yet build on the three-lane RTL (`tb/README.md`); the clock gate test with its memory macro and structure checks and its nineteen planted faults |
 | `make placed-image`, `routed-image`, `floorplan-image` | Layout pictures into `build/flow/`; the floorplan picture takes `FLOORPLAN_ODB`, by default the ECO layout |
 | `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
