@@ -396,7 +396,8 @@ requirements only (M rows).
        issues with no read and word 15 is read with group 21, so no
        bubble is needed
      - ``make turnaround``: release 1.2 restated as 8 (projection) and 9
-       (Gram-Schmidt); the planted one-stage fault reads 10 on a
+       (Gram-Schmidt); the three-lane RTL reads 9 for both in every
+       bench run; the planted one-stage fault reads 10 on a
        Gram-Schmidt coefficient and fails
    * - L2
      - Held elements on the basis path: with four vectors interleaved,
@@ -422,7 +423,7 @@ requirements only (M rows).
      - Minor
      - "Three lanes" gives 67,200 to 71,400, from the ratios of run 16
        and run 13, until three-lane placement measures it
-     - Trial synthesis and the first full pass
+     - Run 18 placed 67,239 cells (synthesis 62,766)
    * - L5
      - Lane regions sized as in run 15 (density 0.60, margin 1.25) need
        about 125 um of the 76 um band for three lanes, more than the 95
@@ -430,7 +431,7 @@ requirements only (M rows).
      - Minor
      - Regions span from under ``wgt1`` to under the basis macro, and are
        taken only if a routed comparison confirms the gain
-     - The placement runs of release 1.3
+     - Run 18 (regions weighed at the clock tree, not routed, not taken)
    * - M1
      - A scaling pass splits groups 20 and 21: the word writes of groups
        13 to 15 take the port in group 21's read slot, so group 20 issues
@@ -497,7 +498,8 @@ requirements only (M rows).
      - The bypass enters as the last select in front of the operand
        registers; placed timing of the formers and the operand paths is
        read at placement
-     - Placed timing at SS of release 1.3
+     - Run 18's placed paths: operand registers +276.5 ps from the
+       captures at SS (``runs/excerpts/placed_paths.txt``)
    * - M8
      - The output pattern was off by one: beats leave at ``t``, ``t +
        4``, ``t + 8`` and ``t + 16``, so 7 cycles carry no beat, not 8

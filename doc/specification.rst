@@ -1004,8 +1004,8 @@ formers 4,167 (basis 2,251, covariance and weight 958 each), result
 word 1,456, sequencer 2,581, lane sum 1,249, and the rest as in release
 1.2. Each lane is about 400 cells above release 1.2's mean, since its
 operand selects take the read captures directly for group 20. Three
-lanes save 5,074 synthesized cells (7.5%) and should place about
-67,000 to 71,000, still above 50,000. Placing 50,000 cells would need
+lanes save 5,074 synthesized cells (7.5%). Run 18 placed 67,239 cells
+(1.071 times the synthesized count), still above 50,000. Placing 50,000 cells would need
 about 43,800 synthesized at run 13's ratio, which no lane count in the
 accepted range reaches, because each lane is about 12,600. Trial
 synthesis of the three-lane RTL decides: if it is not smaller than
@@ -1090,6 +1090,13 @@ macro row and a lane band 78.8 um tall.
 Rows and placement stop 12 rows (3.24 um) short of the keep-out, since
 global placement lets cells overlap a blockage's edge until they are
 legalized.
+
+At three lanes a region for each lane, across the band from under
+``wgt1`` to under the basis macro, was weighed at the clock tree in run
+18: it lowered the mean latency by about 24 ps, the port registers'
+spread and the hold buffers (3,075 against 3,248), but widened the
+spread over all registers (97.0 against 90.4 ps) and delayed the ring
+clock by about 40 ps. It was not routed and is not taken.
 
 The lanes are not fenced. Release 1.1 placed each lane as two groups,
 its multipliers near the memory stores and its update logic around the
