@@ -184,8 +184,14 @@ Open for 1.3 (`signoff/pending` lists each with its figure):
 - Lane regions were weighed at the clock tree (run 18, mixed: lower
   latency and port spread, wider register spread, later ring clock) and
   not routed, so they are not taken.
-- No views and no integration notes for 1.3 yet; the floorplan picture
-  is release 1.2's.
+- No views and no integration notes for 1.3 yet.
+
+![Run 18's routed layout before the ECO (release 1.3 freeze): the seven SRAMs on the north edge, the three lanes below in colour, each placed in two groups (the multipliers in the band and the update logic near the output stage), the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan_r18.png)
+
+The picture is drawn by `make floorplan-image` with `FLOORPLAN_ODB` at
+run 18's routed database before the ECO. Each lane lies in two groups,
+as in release 1.1, which is where the skew across registers comes
+from.
 
 ## What is closed and what is open
 
