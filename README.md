@@ -190,8 +190,8 @@ Open for 1.3 (`signoff/pending` lists each with its figure):
 
 The picture is drawn by `make floorplan-image` with `FLOORPLAN_ODB` at
 run 18's routed database before the ECO. Each lane lies in two groups,
-as in release 1.1, which is where the skew across registers comes
-from.
+as lanes 2 and 3 did in release 1.2, where the skew across registers
+was traced to that split.
 
 ## What is closed and what is open
 
