@@ -170,6 +170,9 @@ Closed for 1.3:
   and the floorplan, scan flush (17 chains) and accumulator (+339.4 ps)
   checks on that layout.
 
+- CI passes on a clean clone of `11253e6` in 793 s (and of `422b5f7`
+  in 881 s).
+
 Open for 1.3 (`signoff/pending` lists each with its figure):
 - The hold ECO's routing stalled at 702 violations after freeing the
   nets beside the 16 new buffers, so the sign-off run was made on the
