@@ -84,14 +84,15 @@ dict for {name net_name} $::cnb_memory_clocks {
 global_connect
 detailed_placement
 
-source [file join [file dirname [info script]] scan_reorder.tcl]
-
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the registers' mean clock arrival, which the SDC measures only once
-# the tree is built. ORFS no longer knows the SDC's path here, hence CNB_SDC.
+# the tree is built. ORFS no longer knows the SDC's path here, hence CNB_SDC. They are read
+# before the scan order, which takes the chains' ends from the clock arrivals.
 set ::clock_tree_built 1
 read_sdc $::env(CNB_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # TIMING REPAIR
 estimate_parasitics -placement

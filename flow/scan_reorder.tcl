@@ -4,6 +4,13 @@
 # them. Each chain keeps its flip-flops, and they are taken leaf by leaf: a leaf's flip-flops come
 # together at the mean of their old positions, in their old order.
 # The order stitched at placement is kept beside the new one, so that the stage can run again.
+#
+# A chain's first and last flip-flops time against the scan ports, whose budgets count from the
+# mean clock arrival of the clock's registers, so they are held to the port skew limit in every
+# mode. Run 18's order put g_lane[2].u_lane/hold[23] first on chain 4, on a gated leaf 48.8 ps
+# after the mean at SS (limit 47.05). The leaf whose registers arrive nearest the mean therefore
+# starts each chain, and the next nearest ends it; the others follow by position as before.
+# Arrivals are the late ones at the slow corner after the tree, from the placement estimate.
 set block [ord::get_db_block]
 set chains_file $::env(RESULTS_DIR)/scan_chains.txt
 set placed_file $::env(RESULTS_DIR)/scan_chains_placed.txt
@@ -21,6 +28,41 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+proc clock_pin_arrival {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {[llength $pin] != 1} {
+    utl::error FLW 963 "No clock pin found for [$inst getName]."
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 964 "[$inst getName]/CLK has no clock arrival ($arrival)."
+  }
+  return $arrival
+}
+
+# The mean over each clock's registers, as the port budgets take it: clock gates and memories
+# are no registers of the tree.
+estimate_parasitics -placement
+set clock_means [dict create]
+foreach clock {core_clk ring_clk} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] eq "BLOCK" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 965 "No register clocked by $clock."
+  }
+  dict set clock_means $clock [expr {$sum / $count}]
+  utl::info FLW 966 "Mean clock arrival of $count registers on $clock:\
+ [format %.1f [dict get $clock_means $clock]] ps."
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set written {}
 set links 0
@@ -36,20 +78,51 @@ dict for {chain entries} $chains {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     dict lappend groups $leaf [list $position $flop]
   }
+  set first_flop [lindex [dict get $groups [lindex [dict keys $groups] 0]] 0 1]
+  set clock [get_property [lindex [get_property [get_pins "[$first_flop getName]/CLK"] clocks] 0] full_name]
+  if {![dict exists $clock_means $clock]} {
+    utl::error FLW 967 "Chain $chain is clocked by $clock, which has no mean arrival."
+  }
+  set mean [dict get $clock_means $clock]
   set keyed {}
   dict for {leaf members} $groups {
     set sum 0
+    set arrival 0.0
     foreach member $members {
       incr sum [lindex $member 0]
+      set arrival [expr {$arrival + [clock_pin_arrival [lindex $member 1]]}]
     }
-    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    set count [llength $members]
+    lappend keyed [list [expr {double($sum) / $count}] $members \
+                     [expr {abs($arrival / $count - $mean)}]]
+  }
+  set by_offset [lsort -real -index 2 $keyed]
+  set head [lindex $by_offset 0]
+  set ends [list $head]
+  if {[llength $by_offset] > 1} {
+    set tail [lindex $by_offset 1]
+    lappend ends $tail
   }
   set order {}
+  foreach member [lindex $head 1] {
+    lappend order [lindex $member 1]
+  }
   foreach group [lsort -real -index 0 $keyed] {
+    if {$group in $ends} {
+      continue
+    }
     foreach member [lindex $group 1] {
       lappend order [lindex $member 1]
     }
   }
+  if {[info exists tail]} {
+    foreach member [lindex $tail 1] {
+      lappend order [lindex $member 1]
+    }
+    unset tail
+  }
+  utl::info FLW 968 "Chain $chain starts on a leaf [format %.1f [lindex $head 2]] ps from the mean\
+ and ends on one [format %.1f [lindex [lindex $ends end] 2]] ps from it."
 
   # A synchronizer's first stage must not drive scan_out.
   set position [expr {[llength $order] - 1}]
