@@ -119,6 +119,15 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -ver
     error "DRT-1231 named no pin in $::env(LOG_DIR)/6_0_eco.log."
   }
   global_route -start_incremental
+  # The stopped pass has left its part-routed wires on the nets it was routing. Kept, they are
+  # taken as finished in the next pass: run 18's second pass came down to 702 violations and
+  # then stood there for 15 iterations. So those nets lose their wires again too.
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   foreach pin [lsort -unique $pins] {
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
@@ -134,7 +143,19 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -ver
 }
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-  utl::error FLW 952 "Detailed routing after the ECO left $violations violations."
+  # Every signal net is then routed again from its global route guides, which the reroute keeps.
+  utl::warn FLW 954 "Detailed routing after the ECO left $violations violations;\
+ every signal net is routed again from its guides."
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 30
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 952 "Detailed routing after the ECO left $violations violations."
+  }
 }
 
 # FILL AND SUPPLY
