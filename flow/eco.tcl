@@ -119,9 +119,10 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -ver
     error "DRT-1231 named no pin in $::env(LOG_DIR)/6_0_eco.log."
   }
   global_route -start_incremental
-  # The stopped pass has left its part-routed wires on the nets it was routing. Kept, they are
-  # taken as finished in the next pass: run 18's second pass came down to 702 violations and
-  # then stood there for 15 iterations. So those nets lose their wires again too.
+  # The stopped pass has left its part-routed wires on the nets it was routing, and the next
+  # pass started from them: run 18's second pass came down to 702 violations and then stood
+  # there for 15 iterations, which those kept wires may explain (not shown). So those nets lose
+  # their wires again too.
   dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
