@@ -131,7 +131,22 @@ dict for {chain entries} $chains {
   }
   set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The chain starts behind the port's input buffer: run 19's order joined three new heads to
+  # the port net itself, past the buffer (sign-off 'electrical', port_buffers).
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      if {$previous ne ""} {
+        utl::error FLW 969 "scan_in\[$chain\] drives more than one buffer."
+      }
+      set previous [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$previous eq "" || $previous eq "NULL"} {
+    utl::error FLW 970 "scan_in\[$chain\] drives no input buffer."
+  }
   set index 0
   foreach flop $order {
     set scan_input [$flop findITerm SI]
