@@ -184,3 +184,13 @@ Runs
      - 0
      - 8,561
      - ``r18_three_lanes.rst``
+   * - 19
+     - ``acb887d`` on run 18's placement (same stage keys)
+     - Chain ends at the mean clock arrival; port skew met (14.7 ps); the ECO stopped again (412 violations); whole sign-off run on the routed layout before it (FAIL: lock, port buffers on three scan inputs, the stale port skew row; open: frozen, die area goal, record)
+     - +8.8 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 8,564
+     - ``r19_chain_ends.rst``

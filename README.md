@@ -132,7 +132,8 @@ Release 1.2 stays the signed-off release until 1.3 signs off. Its
 figures below come from run 18 (`runs/r18_three_lanes.rst`): a clean
 checkout of the freeze commit `71b3b5f` to the routed layout, and the
 ECO and whole sign-off run from a clean checkout of `88c73a0`, which
-changes no flow input.
+changes no flow input. Run 19 (`runs/r19_chain_ends.rst`) gives the
+figures named for it.
 
 Closed for 1.3:
 - Specification before the RTL: grouping (lane l of group g takes
@@ -170,22 +171,39 @@ Closed for 1.3:
   and the floorplan, scan flush (17 chains) and accumulator (+339.4 ps)
   checks on that layout.
 
-- CI passes on a clean clone of `11253e6` in 793 s (and of `422b5f7`
-  in 881 s).
+- Port skew: run 18's one port register over the limit was the first
+  flip-flop of a scan chain, and chain ends time against the scan
+  ports. The scan order now starts and ends each chain on the clock
+  leaves nearest the mean arrival. Run 19 (`runs/r19_chain_ends.rst`,
+  commit `acb887d` on run 18's placement) gives 14.7 ps at SS against
+  47.05 (run 18: 48.8), with setup +8.8 ps at SS, hold +4.6 ps at FF,
+  clock latency 343.7 ps, skew 91.0 ps, clock pin slew 44.0 ps, power
+  65.25 mW and IR drop 1.55%, from its sign-off run on the routed
+  layout before the ECO (25 passed; floorplan check and 17-chain scan
+  flush pass).
 
 Open for 1.3 (`signoff/pending` lists each with its figure):
-- The hold ECO's routing stalled at 702 violations after freeing the
-  nets beside the 16 new buffers, so the sign-off run was made on the
-  layout before it (`frozen` then compares that layout with itself).
-  Hold there is +2.6 ps at FF, against the ECO's 10 ps margin.
-- Port skew 48.8 ps against 47.05 (one of 450 port registers).
+- The hold ECO's routing stalls: at 702 violations in run 18 and at 412
+  in run 19, after freeing the nets beside the new buffers, and in run
+  19 also after clearing the stopped pass's wires. Most of run 19's 412
+  are spacing on M1 and M2 at the cells' own shapes. The sign-off runs
+  were made on the layout before the ECO (`frozen` then compares that
+  layout with itself). Hold there is +4.6 ps at FF (run 19), against
+  the ECO's 10 ps margin.
+- Run 19's layout joins three scan inputs (`scan_in[1]`, `[5]`, `[9]`)
+  to a flip-flop with no buffer (sign-off `electrical`): the scan order
+  joined new chain heads to the port net past its input buffer. Fixed
+  at `877a515`; its clock tree stage gives every scan input one buffer,
+  and no routed layout has been made from it.
 - The die area goal still carries release 1.2's outline (1.3: 35,559.8
   um2); `lock` fails until the locked cases are renewed from `23ed3af`.
   The sign-off tool refuses a pending row for `lock`, so it is not in
   `signoff/pending`. Until the renewal, CI leaves out the lock and the
   early run (which always includes it): CI no longer holds the SDC to
   its limits at each landing, and `make signoff-early` (lock failing,
-  every other early check judged) stands in for it by hand.
+  every other early check judged) stands in for it by hand. The last
+  early run in CI, on `a5b3bb7`, passed every early check but the lock
+  (placement taps, constrained, exceptions, sdc).
 - `runs/signoff.csv` holds release 1.2's figures until 1.3 signs off.
 - Lane regions were weighed at the clock tree (run 18, mixed: lower
   latency and port spread, wider register spread, later ring clock) and
