@@ -182,6 +182,10 @@ Closed for 1.3:
   layout before the ECO (25 passed; floorplan check and 17-chain scan
   flush pass).
 
+- CI (with the lock and the early run left out, below) passes on a
+  clean clone of `6b1f929` in 836 s, beside a routing run on the same
+  machine.
+
 Open for 1.3 (`signoff/pending` lists each with its figure):
 - The hold ECO's routing stalls: at 702 violations in run 18 and at 412
   in run 19, after freeing the nets beside the new buffers, and in run
