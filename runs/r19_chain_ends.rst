@@ -94,3 +94,39 @@ Own checks on that layout: ``check_floorplan.py`` passes every item
 (17 chains, 6,350 scan flip-flops, longest 382) and the scan flush
 gives ``17 passed, 0 failed``. The accumulator report, the views and
 the clock tree census were not run on it.
+
+Run 20: the scan inputs behind their buffers
+--------------------------------------------
+
+The clock tree stage of ``877a515`` on run 19's placement (run 19's
+flow folder up to placement, same stage keys), then routing and
+finishing from a clone of ``6b1f929`` (no flow input changed), eight
+threads, and ``signoff run signoff/cnb.toml -D layout=base --out
+build/signoff/base -j 4`` on the routed layout. No ECO was run.
+
+After the tree every ``scan_in`` port drives one buffer. Detailed
+routing: 1,525 violations after the third pass, none at the end::
+
+    SIGNOFF FAIL cnb (not signed off): 26 passed; failed: lock,
+    electrical; open: frozen, goals, record; not applicable: antenna,
+    rebuilt, levels
+
+- electrical: every port has its buffer; the check failed only because
+  the pending row for port buffers now covers nothing, and the row is
+  taken out.
+- clocks: passed; port skew 15.3 ps at SS (limit 47.05), clock pin slew
+  48.7 ps at TT.
+- lock, frozen, goals, record: as in run 19.
+
+Figures: setup +34.8 ps at SS (``g_lane[2].u_lane/y[21]`` into the
+multiplier's partial product rows), hold +0.3 ps at FF and +7.7 ps at
+SS, shift setup +5.75 ns, clock latency 345.3 ps, skew 93.8 ps, power
+65.26 mW, IR drop 1.55% (10.8 mV), wire length 388.1 mm, 67,215 placed
+cells, utilization 53.32%, DRC and LVS clean; function checks, gate
+simulation, equivalence, the RTL comparison, mutants and coverage
+passed. Hold at FF is met by 0.3 ps without the ECO, whose 10 ps margin
+this layout needs.
+
+Own checks on run 20's layout: ``check_floorplan.py`` passes every item
+and the scan flush gives ``17 passed, 0 failed``. The accumulator
+report, the views and the clock tree census were not run on it.

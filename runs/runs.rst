@@ -194,3 +194,13 @@ Runs
      - 0
      - 8,564
      - ``r19_chain_ends.rst``
+   * - 20
+     - ``877a515`` (clock tree) and ``6b1f929`` (routing), on run 19's placement
+     - Scan inputs behind their buffers; routed layout without the ECO; whole sign-off run (FAIL: lock, the stale port buffer row; open: frozen, die area goal, record)
+     - +34.8 (sign-off, SS)
+     - 0
+     - +0.3 (sign-off, FF)
+     - 0
+     - 0
+     - 8,563
+     - ``r19_chain_ends.rst``

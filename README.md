@@ -181,6 +181,15 @@ Closed for 1.3:
   65.25 mW and IR drop 1.55%, from its sign-off run on the routed
   layout before the ECO (25 passed; floorplan check and 17-chain scan
   flush pass).
+- Scan inputs: run 19's layout joined three scan inputs to a flip-flop
+  with no buffer (sign-off `electrical`), since the scan order joined
+  new chain heads to the port net past its input buffer. Fixed at
+  `877a515`. Run 20 (same record; that commit's clock tree on run 19's
+  placement, routed without the ECO): its sign-off run passed 26 checks
+  and failed only `lock` and the now empty pending row, with setup
+  +34.8 ps at SS, hold +0.3 ps at FF, port skew 15.3 ps, clock pin slew
+  48.7 ps, power 65.26 mW and IR drop 1.55%; open are `frozen`, the die
+  area goal and `record`.
 
 - CI (with the lock and the early run left out, below) passes on a
   clean clone of `6b1f929` in 836 s, beside a routing run on the same
@@ -192,13 +201,9 @@ Open for 1.3 (`signoff/pending` lists each with its figure):
   19 also after clearing the stopped pass's wires. Most of run 19's 412
   are spacing on M1 and M2 at the cells' own shapes. The sign-off runs
   were made on the layout before the ECO (`frozen` then compares that
-  layout with itself). Hold there is +4.6 ps at FF (run 19), against
-  the ECO's 10 ps margin.
-- Run 19's layout joins three scan inputs (`scan_in[1]`, `[5]`, `[9]`)
-  to a flip-flop with no buffer (sign-off `electrical`): the scan order
-  joined new chain heads to the port net past its input buffer. Fixed
-  at `877a515`; its clock tree stage gives every scan input one buffer,
-  and no routed layout has been made from it.
+  layout with itself).
+- Hold at FF on the layout before the ECO is +0.3 ps in run 20, met
+  but under the ECO's 10 ps margin.
 - The die area goal still carries release 1.2's outline (1.3: 35,559.8
   um2); `lock` fails until the locked cases are renewed from `23ed3af`.
   The sign-off tool refuses a pending row for `lock`, so it is not in
