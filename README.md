@@ -192,8 +192,8 @@ Closed for 1.3:
   area goal and `record`.
 
 - CI (with the lock and the early run left out, below) passes on a
-  clean clone of `6b1f929` in 836 s, beside a routing run on the same
-  machine.
+  clean clone of `541be7d` in 1,004 s, and of `6b1f929` in 836 s beside
+  a routing run on the same machine.
 
 Open for 1.3 (`signoff/pending` lists each with its figure):
 - The hold ECO's routing stalls: at 702 violations in run 18 and at 412
