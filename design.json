@@ -75,7 +75,8 @@
       "+test=reset_minimum +verilator+quiet",
       "+test=sweep_ring +verilator+quiet",
       "+test=sweep_core +verilator+quiet",
-      "+test=ring +verilator+quiet"
+      "+test=ring +verilator+quiet",
+      "+test=rank_one +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,8 +116,8 @@ Second review
        residual is normalized into a valid vector and spoils the null
      - Serious
      - Weak tests on the squared norm before orthogonalization and on the
-       residual at the scale of that vector; a weak vector leaves the
-       mask but stays the next start
+       residual against each rounding error that it holds (row N3); a
+       weak vector leaves the mask but stays the next start
      - Run ``review_second``; model self-test
    * - S2
      - Antenna 0 muted: R e0 = 0 at every restart, so nulling stops for good
@@ -167,10 +167,10 @@ Found later
        because a fixed residual threshold ignores how few bits the vector
        had before normalization
      - Serious
-     - ``RESIDUAL_MIN`` is a bound on the sum of the leading-one positions
-       of the norms before and after orthogonalization (reset 38)
-     - Model self-test (muted antenna case at the reset configuration);
-       run ``review_basis`` (rank two)
+     - The residual test counts the norm before orthogonalization among
+       the errors' grades (row N3, reset ``RESIDUAL_MIN`` 38)
+     - Model self-test (muted antenna case and rank-one sweep); runs
+       ``review_basis`` (rank two) and ``rank_one``
    * - N2
      - The status copy cannot be at most 6 ``ring_clk`` cycles old with a
        four-phase handshake through two-flop synchronizers (about 8.7 at
@@ -178,6 +178,19 @@ Found later
      - Minor
      - The interface states at most 9 cycles
      - Unit bench ``tb_ring`` (age and refresh period)
+   * - N3
+     - A rank-one covariance, ``DIMS`` 4, ``RQ_SHIFT`` 16 (or the reset
+       configuration): slot 1's residual is the rounding of steps 3b and
+       3e, or the direction error of ``q_0``, yet passes
+       ``lead(n0) + lead(n1) >= 38``; slots 1 to 3 become one vector and
+       the output keeps 1.87 times the aggressor
+     - Serious
+     - The residual test bounds every error in the residual: the R Q
+       rounding, the roundings at the normalized scale, and each earlier
+       valid vector's span error (weighted by its coefficient) and skew,
+       kept as grades per slot (specification, "Iteration", step 3f)
+     - Run ``rank_one``; model self-test (rank-one sweep over
+       ``RQ_SHIFT`` 14 to 22 and both plane-wave cases)
 
 Release 1.2 review
 ------------------

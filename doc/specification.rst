@@ -90,37 +90,78 @@ iterations does:
       ``j`` is set, weak flag ``j`` is set, ``valid`` bit ``j`` stays 0,
       and ``j`` is done.
    c. If no ``i < j`` has ``valid[nxt][i]`` set, ``valid`` and ``start``
-      bits ``j`` are set and ``j`` is done.
+      bits ``j`` are set, the grades of slot ``j`` are
+      ``span[j] = min(lead(n0), 30)`` and ``skew[j] = 30``, and ``j`` is
+      done.
    d. ``c_i = coef(q_i, v_j)`` for every ``i < j`` in ``valid[nxt]``,
       all from the same ``v_j`` (classical Gram-Schmidt).
    e. ``v_j[e] = sat(round(V_j[e] * 2^15 - sum over i of C_i * Q_i[e], 15))``.
    f. ``n1 = real(dot(v_j, v_j))``. If ``n1 = 0``: as in a. Otherwise
-      ``v_j = scale(v_j, n1)`` and ``start`` bit ``j`` is set. With
-      ``lead(n)`` the position of the leading one of ``n`` (step 1 of
-      "Normalization"), if ``lead(n0) + lead(n1) < RESIDUAL_MIN`` weak
-      flag ``j`` is set and ``valid`` bit ``j`` stays 0, else ``valid``
-      bit ``j`` is set.
+      ``v_j = scale(v_j, n1)`` and ``start`` bit ``j`` is set. The
+      residual test follows, with ``lead(n)`` the position of the
+      leading one of ``n`` (step 1 of "Normalization"). The bound ``b``
+      is the least of ``lead(n0)``, 29, and for every ``i`` of step d
+      ``skew[i]`` and ``min(30, max(0, span[i] + 27 - 2 * lead(c_i)))``.
+      Here ``lead(c)`` is the leading-one position of the bitwise OR of
+      the coefficient's two parts, each negative part taken as
+      ``-x - 1``, and 0 when that OR is 0. If
+      ``b + lead(n1) < RESIDUAL_MIN`` weak flag ``j`` is set and
+      ``valid`` bit ``j`` stays 0. Otherwise ``valid`` bit ``j`` is set,
+      ``span[j] = g(min(lead(n0), 29))`` and ``skew[j] = g(s)``, with
+      ``s`` the least of 29 and ``skew[i]`` over the ``i`` of step d, and
+      ``g(x) = min(30, max(0, x + lead(n1) - 30))``.
 
 4. ``cur = nxt``.
 
 When the job's last iteration ends, the projection mask becomes
-``valid[cur]`` and projection reads half ``cur``. Zero and weak flags in
-``STATUS`` are those of the job's last iteration. A weak vector is left
-out of projection and of the orthogonalization of later vectors, but it
-is the next iteration's start, so a weak direction can grow back.
-The two weak tests keep rounding noise out of the basis. The rounding
-of R Q leaves a noise power of about 11 squared LSBs in a vector of
-``V``. Below ``n0`` = 4096 the direction is off by more than about 5%.
-The residual test must be made on the scale of ``V``, not of the
-normalized vector, because normalizing a small ``V`` scales its noise up
-with it. The residual's squared norm on that scale is ``n1 * n0 / 2^30``,
-and the leading-one positions bound it within a factor of four, so the
-reset value of 38 asks for a residual of at least 256 squared LSBs,
-about 23 times the noise. Without the ``n0`` factor, a rank-one
-covariance at the reset configuration left slots 1 to 3 valid, with
-pairwise overlaps up to 0.88, and nulled the aggressor to only 2.3%
-(model run, reset configuration). A
-zero vector is restarted with a fresh pattern at the next iteration,
+``valid[cur]`` and projection reads half ``cur``. The zero and weak
+flags in ``STATUS`` are loaded at the end of every iteration, so while a
+job of several iterations runs, ``STATUS`` shows those of its last
+completed iteration beside the previous job's mask. A weak vector is
+left out of projection and of the orthogonalization of later vectors,
+but it is the next iteration's start, so a weak direction can grow back.
+
+The two weak tests keep rounding noise out of the basis. One rounding
+of 64 complex elements has a noise power of about 11 squared LSBs, and
+below ``n0`` = 4096 that noise turns the direction by more than about 5%.
+
+The residual test compares the residual with each error that it holds.
+An error of grade ``g`` has a power of at most ``11 * 2^(30 - g)``
+squared LSBs at the normalized scale, where a vector's squared norm is
+about ``2^30``. The grades of slots ``(nxt, k)`` are kept only until the
+iteration ends. The residual of step e holds these errors:
+
+- The rounding of R Q in ``V_j``. Normalizing scales it up by
+  ``2^30 / n0``, so its grade is ``lead(n0)``.
+- The roundings of steps b and e, each at the normalized scale, whatever
+  ``n0`` is. Together they have grade 29.
+- The span error of each earlier valid vector. The rounding of R Q in
+  ``V_i`` turns the span of ``q_0`` to ``q_i`` away from that of the
+  exact ``V``, and its squared sine has grade ``span[i]``. The
+  subtraction leaves it in ``v_j`` times ``|c_i|^2``, which is below
+  ``2^(2 * lead(c_i) + 3 - 30)``. The span grade of a valid residual
+  counts the roundings of R Q and of steps b and e in ``V_i`` against
+  the residual that is left.
+- The skew of each earlier valid vector, its component along the valid
+  vectors before it, which the classical Gram-Schmidt subtracts along
+  with the vector. A skew comes from the roundings of steps b and e in a
+  small residual, and from the skew of the vectors that it was
+  orthogonalized against.
+
+Normalizing the residual scales every error by ``2^30 / n1``, which
+gives the grades of a valid vector. With ``b + lead(n1) >=
+RESIDUAL_MIN``, the residual's power is at least ``2^(RESIDUAL_MIN -
+30) / 11`` times that of each error. At the reset value of 38 that is
+23 times. With up to eight errors of equal size, which the test does
+not separate, the residual is still about three times their sum. The
+valid vectors then keep a skew grade of at least ``RESIDUAL_MIN - 30``.
+At the reset value, ``|q_i^H q_j|`` stays below about 0.2 for any
+covariance whose R Q does not saturate, at any ``RQ_SHIFT``. The model's
+sweep of rank-one covariances finds one valid vector in every case, and
+the four vectors of a rank-four covariance overlap by less than
+``2^-10`` (model self-test).
+
+A zero vector is restarted with a fresh pattern at the next iteration,
 so a quiet covariance never leaves the basis stuck.
 
 Slots ``k >= D`` of half ``nxt`` are not written and their mask bits

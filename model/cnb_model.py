@@ -20,6 +20,10 @@ COUNTER_MASK = 0xFFFF
 CONFIG_RESET = 0x0000_1514
 RESIDUAL_MIN_RESET = 38
 NORM_MIN = 4096
+# Grades (specification, "Iteration", step 3f): an error of grade g has a power of
+# about 11 * 2^(30 - g) squared LSBs at the normalized scale.
+GRADE_UNIT = 30         # a normalized vector's power is about 2^30; the greatest grade
+ROUNDING_GRADE = 29     # the roundings of steps 3b and 3e together
 ID_VALUE = 0x434E_0000 | (LANES << 8) | 0x01
 
 # REGISTER ADDRESSES
@@ -39,6 +43,25 @@ IRQ_ITERATION_DONE = 1 << 0
 IRQ_PROJECTION_DONE = 1 << 1
 IRQ_FRAME_ERROR = 1 << 2
 IRQ_COEF_SATURATED = 1 << 3
+
+
+# GRADES
+
+def coef_lead(c_real, c_imag):
+    """Leading-one position of the OR of the parts' magnitudes, a negative part
+    taken as -x - 1; 0 for a zero coefficient. |C|^2 <= 2^(2 * lead + 3)."""
+    magnitude = (c_real if c_real >= 0 else -c_real - 1) | (c_imag if c_imag >= 0 else -c_imag - 1)
+    return max(magnitude.bit_length() - 1, 0)
+
+
+def leak_grade(span, c_real, c_imag):
+    """Grade of the span error of q_i that coefficient c_i carries into a residual."""
+    return max(0, min(GRADE_UNIT, span + GRADE_UNIT - 3 - 2 * coef_lead(c_real, c_imag)))
+
+
+def residual_grade(lead, base):
+    """Grade of a valid residual's error of grade base, after dividing by the residual."""
+    return max(0, min(base + lead - GRADE_UNIT, GRADE_UNIT))
 
 
 # NUMBER FORMATS
@@ -308,6 +331,7 @@ class IterationJob:
         self.iterations = max(core.iterations, 1)
         self.rq_shift = core.rq_shift
         self.residual_min = core.residual_min
+        self.rq_saturated = False  # set when any R Q element saturates; read by the model's tests only
         self.done = False
 
     def finish(self):
@@ -419,12 +443,16 @@ class CnbCore:
                 acc_imag = sum(map(mul, r_imag, q_real)) + sum(map(mul, r_real, q_imag))
                 v_real.append(_sat((acc_real + bias) >> shift))
                 v_imag.append(_sat((acc_imag + bias) >> shift))
+                if v_real[-1] != (acc_real + bias) >> shift or v_imag[-1] != (acc_imag + bias) >> shift:
+                    job.rq_saturated = True
             self.slot_real[nxt][k] = v_real
             self.slot_imag[nxt][k] = v_imag
 
         # Gram-Schmidt
         zero_flags = 0
         weak_flags = 0
+        span_grade = [0] * SLOTS
+        skew_grade = [0] * SLOTS
         for j in range(dims):
             v_real = self.slot_real[nxt][j]
             v_imag = self.slot_imag[nxt][j]
@@ -448,9 +476,12 @@ class CnbCore:
                 self.slot_imag[nxt][j] = v_imag
                 self.valid[nxt] |= 1 << j
                 self.start[nxt] |= 1 << j
+                span_grade[j] = min(first_lead, GRADE_UNIT)
+                skew_grade[j] = GRADE_UNIT
                 continue
 
             terms = []
+            leaks = []
             for i in earlier:
                 q_real = self.slot_real[nxt][i]
                 q_imag = self.slot_imag[nxt][i]
@@ -458,6 +489,7 @@ class CnbCore:
                 if saturated:
                     self._count_saturation()
                 terms.append((c_real, c_imag, q_real, q_imag))
+                leaks.append(leak_grade(span_grade[i], c_real, c_imag))
             v_real, v_imag = _subtract(v_real, v_imag, terms)
 
             norm = _norm(v_real, v_imag)
@@ -470,10 +502,15 @@ class CnbCore:
             self.slot_real[nxt][j] = v_real
             self.slot_imag[nxt][j] = v_imag
             self.start[nxt] |= 1 << j
-            if first_lead + norm.bit_length() - 1 < job.residual_min:
+            skew = min([ROUNDING_GRADE] + [skew_grade[i] for i in earlier])
+            bound = min([first_lead, skew] + leaks)
+            lead = norm.bit_length() - 1
+            if bound + lead < job.residual_min:
                 weak_flags |= 1 << j
             else:
                 self.valid[nxt] |= 1 << j
+                span_grade[j] = residual_grade(lead, min(first_lead, ROUNDING_GRADE))
+                skew_grade[j] = residual_grade(lead, skew)
 
         self.cur = nxt
         return zero_flags, weak_flags

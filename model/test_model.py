@@ -3,6 +3,7 @@ import math
 import os
 import sys
 import traceback
+from concurrent.futures import ProcessPoolExecutor
 
 import numpy as np
 
@@ -16,6 +17,7 @@ from cnb_model import (  # noqa: E402
 )
 
 FULL_SCALE = 32768
+SYMMETRIC_SCALE = 32767
 
 
 # TEST DATA
@@ -29,6 +31,14 @@ def quantize(values):
 
 def quantize_matrix(matrix):
     return [quantize(row) for row in matrix]
+
+
+def quantize_symmetric(values):
+    # Scaled by 32767 so that parts up to 1 in magnitude never clip.
+    values = np.asarray(values, dtype=complex) * SYMMETRIC_SCALE
+    real = np.round(values.real).astype(int)
+    imag = np.round(values.imag).astype(int)
+    return [(int(i), int(q)) for i, q in zip(real, imag)]
 
 
 def to_complex(vector):
@@ -451,6 +461,127 @@ def test_lane_grouping():
             value, sum_bits, acc_bits = grouped_dot(u_real, u_imag, w_real, w_imag, lanes)
             assert value == exact
             assert sum_bits <= 35 and acc_bits <= 40
+
+
+# RANK-ONE AGGRESSORS
+
+def rank_one_matrix(aggressor, power):
+    return [quantize_symmetric(row) for row in power * np.outer(aggressor, aggressor.conj())]
+
+
+def aggressor_beam(aggressor):
+    return [(int(round(2048 * z.real)), int(round(2048 * z.imag))) for z in aggressor]
+
+
+def plane_wave(k):
+    return np.exp(2j * np.pi * k * np.arange(64) / 64)
+
+
+def rank_one_case(case):
+    _, phases, power, shift, iterations = case
+    aggressor = np.exp(2j * np.pi * np.asarray(phases))
+    core = CnbCore()
+    core.set_config(4, iterations, shift, 38)
+    job = core.begin_iteration_job(rank_one_matrix(aggressor, power))
+    job.finish()
+    if job.rq_saturated:
+        return None
+
+    basis = installed_basis(core)
+    norm_error = max((abs(np.linalg.norm(q) - 1) for q in basis), default=0.0)
+    overlap = max((abs(np.vdot(basis[i], basis[j])) for j in range(len(basis)) for i in range(j)),
+                  default=0.0)
+
+    # sine of the angle between the aggressor and the span of the valid vectors
+    direction = aggressor / np.linalg.norm(aggressor)
+    if basis:
+        span, _ = np.linalg.qr(np.array(basis).T)
+        sine = np.linalg.norm(direction - span @ (span.conj().T @ direction))
+    else:
+        sine = 1.0
+
+    beam = aggressor_beam(aggressor)
+    outputs = core.projection_job([beam] * 16)
+    left = max(np.linalg.norm(to_complex(out)) for out in outputs) / np.linalg.norm(to_complex(beam))
+    return len(basis), norm_error, overlap, sine, left
+
+
+def test_rank_one_sweep():
+    rng = np.random.default_rng(99)
+    directions = [("k=%d" % k, k * np.arange(64) / 64) for k in range(64)]
+    directions += [("random %d" % n, rng.random(64)) for n in range(16)]
+    shifts = range(14, 23)
+    cases = [(name, phases, float(rng.uniform(0.3, 0.9)), shift, iterations)
+             for name, phases in directions for shift in shifts for iterations in (1, 4)]
+
+    # A worker's exception is raised again here, and a lost worker breaks the pool.
+    with ProcessPoolExecutor(4) as pool:
+        results = list(pool.map(rank_one_case, cases, chunksize=8, timeout=600))
+
+    kept = {shift: 0 for shift in shifts}
+    totals = {shift: 0 for shift in shifts}
+    failures = {"valid count": [], "norm": [], "overlap": [], "aggressor left": []}
+    failed_cases = 0
+    worst_overlap = worst_left = worst_margin = 0.0
+    for case, result in zip(cases, results):
+        name, _, power, shift, iterations = case
+        totals[shift] += 1
+        if result is None:
+            continue
+        kept[shift] += 1
+
+        count, norm_error, overlap, sine, left = result
+        label = "%s p=%.3f shift %d iterations %d" % (name, power, shift, iterations)
+        problems = []
+        if count != 1:
+            problems.append(("valid count", "%s: %d valid" % (label, count)))
+        if norm_error > 2 ** -10:
+            problems.append(("norm", "%s: norm off by %.2e" % (label, norm_error)))
+        if overlap > 2 ** -6:
+            problems.append(("overlap", "%s: overlap %.4f" % (label, overlap)))
+        if left > sine + 2 ** -9:
+            problems.append(("aggressor left", "%s: left %.4f, sine %.4f" % (label, left, sine)))
+        for kind, text in problems:
+            failures[kind].append(text)
+        failed_cases += bool(problems)
+        worst_overlap = max(worst_overlap, overlap)
+        worst_left = max(worst_left, left)
+        worst_margin = max(worst_margin, left - sine)
+
+    run = sum(kept.values())
+    print("     rank-one sweep: %d cases run, %d skipped for R Q saturation, worst pair overlap %.4f,"
+          " worst aggressor left %.5f (at most %.5f over the sine), run per RQ_SHIFT %s"
+          % (run, len(cases) - run, worst_overlap, worst_left, worst_margin,
+             " ".join("%d:%d" % item for item in kept.items())))
+
+    # the sweep must not skip its way to a pass
+    for shift in range(18, 23):
+        assert kept[shift] >= 0.75 * totals[shift], (shift, kept[shift], totals[shift])
+
+    summary = ", ".join("%s %d" % (kind, len(texts)) for kind, texts in failures.items())
+    examples = [text for texts in failures.values() for text in texts[:3]]
+    assert failed_cases == 0, "%d of %d cases failed (%s)\n    %s" % (
+        failed_cases, run, summary, "\n    ".join(examples))
+
+
+def test_rank_one_plane_cases():
+    for k, shift, leading in ((10, 16, [(1, 0), (1, 0), (-1, 0)]), (24, 21, None)):
+        aggressor = plane_wave(k)
+        matrix = rank_one_matrix(aggressor, 0.5)
+        beams = [aggressor_beam(aggressor)] * 16
+        outputs = {}
+        for dims in (4, 1):
+            core = CnbCore()
+            core.set_config(dims, 1, shift, 38)
+            core.iteration_job(matrix)
+            assert core.valid_mask == 0x1, (k, dims, hex(core.valid_mask))
+            if dims == 4 and leading:
+                assert core.weak_flags == 0xE, (k, hex(core.weak_flags))
+            outputs[dims] = core.projection_job(beams)
+
+        if leading:
+            assert all(out[:3] == leading for out in outputs[4]), (k, outputs[4][0][:3])
+        assert outputs[4] == outputs[1], k
 
 
 # RUNNER

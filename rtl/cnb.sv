@@ -432,6 +432,7 @@ module cnb #(
     .norm_valid              (norm_valid),
     .coef_saturated          (coef_saturated),
     .norm_lead               (norm_lead),
+    .coef_lead               (coef_lead),
     .scale_valid             (scale_valid),
     .scale_zero              (scale_zero),
     .lane_load               (lane_load),
@@ -516,6 +517,20 @@ module cnb #(
   );
 
   // COEFFICIENT ROUNDING
+  // Leading one of the OR of the coefficient's magnitudes, a negative part taken as -x - 1.
+  logic [14:0]  coef_magnitude;
+  logic [3:0]   coef_lead;
+  assign coef_magnitude = (coef_value[14:0] ^ {15{coef_value[15]}}) | (coef_value[30:16] ^ {15{coef_value[31]}});
+
+  always_comb begin
+    coef_lead = 4'd0;
+    for (int i = 1; i < 15; i++) begin
+      if (coef_magnitude[i]) begin
+        coef_lead = 4'(i);
+      end
+    end
+  end
+
   cnb_coef_round u_coef_round (
     .clk          (core_clk),
     .reset        (core_reset),

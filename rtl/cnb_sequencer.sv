@@ -66,6 +66,7 @@ module cnb_sequencer (
   output logic        norm_valid,
   input  logic        coef_saturated,
   input  logic [5:0]  norm_lead,
+  input  logic [3:0]  coef_lead,        // leading one of the loading coefficient's magnitudes
 
   // NORMALIZER RESULT
   input  logic        scale_valid,
@@ -154,6 +155,28 @@ module cnb_sequencer (
   // A first norm below 4096 leaves too few significant bits for a direction.
   localparam logic [5:0] NORM_FLOOR_LEAD = 6'd12;
 
+  // Grades of the residual test (specification, "Iteration", step 3f).
+  localparam logic [5:0] GRADE_UNIT = 6'd30;
+  localparam logic [5:0] ROUNDING_GRADE = 6'd29;
+
+  function automatic logic [5:0] least(input logic [5:0] a, input logic [5:0] b);
+    least = a < b ? a : b;
+  endfunction
+
+  // Span grade of a slot less twice its coefficient's lead, plus 27, at most 30.
+  function automatic logic [5:0] leak_grade(input logic [4:0] span, input logic [3:0] lead);
+    logic [6:0] sum;
+    sum = {2'b0, span} + 7'd27 - {2'b0, lead, 1'b0};
+    leak_grade = sum[6] ? 6'd0 : least(sum[5:0], GRADE_UNIT);
+  endfunction
+
+  // base + lead - 30, between 0 and 30.
+  function automatic logic [4:0] residual_grade(input logic [5:0] base, input logic [5:0] lead);
+    logic [6:0] sum;
+    sum = {1'b0, base} + {1'b0, lead};
+    residual_grade = sum < 7'd30 ? 5'd0 : sum > 7'd60 ? 5'd30 : 5'(sum - 7'd30);
+  endfunction
+
   function automatic logic [1:0] lowest(input logic [3:0] mask);
     casez (mask)
       4'b???1: lowest = 2'd0;
@@ -182,8 +205,13 @@ module cnb_sequencer (
   logic        hold_phase;
   logic        base_done;
   logic        weak_pending;
-  logic [5:0]  residual_min;            // least sum of leading-one positions
+  logic [5:0]  residual_min;            // least sum of bound and residual lead
   logic [5:0]  first_lead;              // leading one of the first norm
+  logic [5:0]  bound;                   // least grade of the target's error sources
+  logic [5:0]  second_lead;             // leading one of the residual's norm
+  logic [19:0] span_grades;             // grade 5k+4:5k of each valid slot of the half being formed
+  logic [19:0] skew_grades;
+  logic [5:0]  skew_least;              // rounding grade and the skew grades of the earlier valid slots
   logic [6:0]  lead_sum;
 
   // BASIS HALVES
@@ -351,7 +379,14 @@ module cnb_sequencer (
   assign target_last_dim = {1'b0, target} == dims - 3'd1;
   assign vector_coef_ready = coef_wait[3*vector +: 3] == 3'd0;
   assign final_iteration = iteration == last_iteration;
-  assign lead_sum = {1'b0, first_lead} + {1'b0, norm_lead};
+  assign lead_sum = {1'b0, bound} + {1'b0, norm_lead};
+
+  always_comb begin
+    skew_least = ROUNDING_GRADE;
+    for (int i = 0; i < 4; i++) begin
+      if (orthogonal_mask[i]) skew_least = least(skew_least, {1'b0, skew_grades[5*i +: 5]});
+    end
+  end
 
   assign lfsr_1 = lfsr_step(lfsr);
   assign lfsr_2 = lfsr_step(lfsr_1);
@@ -716,6 +751,10 @@ module cnb_sequencer (
       rq_shift <= 5'd0;
       residual_min <= 6'd0;
       first_lead <= 6'd0;
+      bound <= 6'd0;
+      second_lead <= 6'd0;
+      span_grades <= 20'd0;
+      skew_grades <= 20'd0;
       iteration <= 4'd0;
       beam <= 4'd0;
       group <= 5'd0;
@@ -748,6 +787,11 @@ module cnb_sequencer (
 
       if (pattern_load) begin
         lfsr <= lfsr_4;
+      end
+
+      // Each Gram-Schmidt coefficient adds the leak of its slot's span error to the bound.
+      if (coef_load && (state == GS_COEF || state == GS_UPDATE)) begin
+        bound <= least(bound, leak_grade(span_grades[5*coef_index +: 5], coef_lead));
       end
 
       case (state)
@@ -887,8 +931,10 @@ module cnb_sequencer (
             end else begin
               if (!second_pass) begin
                 first_lead <= norm_lead;
+                bound <= least(norm_lead, skew_least);
                 weak_pending <= norm_lead < NORM_FLOOR_LEAD;
               end else begin
+                second_lead <= norm_lead;
                 weak_pending <= lead_sum < {1'b0, residual_min};
               end
               state <= GS_SCALE;
@@ -908,6 +954,8 @@ module cnb_sequencer (
                 end else if (orthogonal_mask == 4'd0) begin
                   valid_mask[{next_half, target}] <= 1'b1;
                   start_mask[{next_half, target}] <= 1'b1;
+                  span_grades[5*target +: 5] <= 5'(least(first_lead, GRADE_UNIT));
+                  skew_grades[5*target +: 5] <= 5'(GRADE_UNIT);
                   state <= GS_NEXT;
                 end else begin
                   vector <= orthogonal_first;
@@ -920,6 +968,8 @@ module cnb_sequencer (
                   weak_work[target] <= 1'b1;
                 end else begin
                   valid_mask[{next_half, target}] <= 1'b1;
+                  span_grades[5*target +: 5] <= residual_grade(least(first_lead, ROUNDING_GRADE), second_lead);
+                  skew_grades[5*target +: 5] <= residual_grade(skew_least, second_lead);
                 end
                 state <= GS_NEXT;
               end

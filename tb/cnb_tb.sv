@@ -38,10 +38,14 @@ module cnb_tb;
   localparam int COV_MUTED = 6;
   localparam int COV_MIN = 7;
   localparam int COV_MAX = 8;
+  localparam int COV_RANK1_10 = 9;
+  localparam int COV_RANK1_24 = 10;
   localparam int WGT_OVER = 8;
   localparam int WGT_MIN = 9;
   localparam int WGT_MAX = 10;
   localparam int WGT_ZERO = 11;
+  localparam int WGT_RANK1_10 = 12;
+  localparam int WGT_RANK1_24 = 13;
 
   // record words beside the eleven registers
   localparam int WORD_IRQ_MAY = 11;
@@ -281,6 +285,19 @@ module cnb_tb;
   task automatic ring_reset_release();
     ring_rst_n = 1'b1;
     ring_q = ring_edge + 1;
+  endtask
+
+  // Both resets change on the same core_clk falling edges. The pulse starts just after a ring_clk
+  // falling edge, so at 0.941 ns neither change meets a ring_clk rising edge, where P or Q could be miscounted.
+  task automatic reset_both(input int cycles);
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    core_reset_assert();
+    ring_reset_assert();
+    repeat (cycles) @(negedge core_clk);
+    core_reset_release(1'b0);
+    ring_reset_release();
+    wait_ring(32);
   endtask
 
   task automatic wait_core_edge(input longint e);
@@ -1239,6 +1256,30 @@ module cnb_tb;
     check_dump(8);
   endtask
 
+  // Rank-one aggressor after a reset of both domains, first at RQ_SHIFT 16, then at the reset configuration
+  task automatic test_rank_one();
+    start_bench();
+
+    phase = "rank_one RQ_SHIFT 16";
+    reset_both(40);
+    apply_config_word(0);
+    @(negedge core_clk);
+    cov_frame(COV_RANK1_10);
+    check_dump(2);
+    @(negedge core_clk);
+    wgt_frame(WGT_RANK1_10);
+    check_dump(3);
+
+    phase = "rank_one reset configuration";
+    reset_both(40);
+    @(negedge core_clk);
+    cov_frame(COV_RANK1_24);
+    check_dump(4);
+    @(negedge core_clk);
+    wgt_frame(WGT_RANK1_24);
+    check_dump(5);
+  endtask
+
   // MAIN
   initial begin
     core_min_cycles = min_core_cycles();
@@ -1261,6 +1302,7 @@ module cnb_tb;
         "sweep_ring": test_sweep_ring();
         "sweep_core": test_sweep_core();
         "ring": test_ring();
+        "rank_one": test_rank_one();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -48,10 +48,14 @@ COV_WEAK = 5
 COV_MUTED = 6
 COV_MIN = 7
 COV_MAX = 8
+COV_RANK1_10 = 9
+COV_RANK1_24 = 10
 WGT_OVER = 8
 WGT_MIN = 9
 WGT_MAX = 10
 WGT_ZERO = 11
+WGT_RANK1_10 = 12
+WGT_RANK1_24 = 13
 
 
 # DATA
@@ -112,9 +116,29 @@ def constant_weights(real, imag):
     return [[(real, imag)] * ELEMENTS for _ in range(BEAMS)]
 
 
+# Full scale is 32767 here, not quantize's 32768. Each product's phase is reduced modulo one
+# turn before the cosine, so the ties at 16383.5 (the diagonal among them) round to even
+# instead of going either way on floating-point noise.
+def rank_one_matrix(bin_index):
+    rows = []
+    for r in range(ELEMENTS):
+        turn = 2 * math.pi * ((bin_index * np.arange(r, r - ELEMENTS, -1)) % ELEMENTS) / ELEMENTS
+        real = np.round(0.5 * np.cos(turn) * 32767).astype(int)
+        imag = np.round(0.5 * np.sin(turn) * 32767).astype(int)
+        rows.append([(int(real[c]), int(imag[c])) for c in range(ELEMENTS)])
+    return rows
+
+
+def steered_weights(bin_index):
+    turn = 2 * math.pi * ((bin_index * np.arange(ELEMENTS)) % ELEMENTS) / ELEMENTS
+    real = np.round(2048 * np.cos(turn)).astype(int)
+    imag = np.round(2048 * np.sin(turn)).astype(int)
+    return [[(int(real[e]), int(imag[e])) for e in range(ELEMENTS)] for _ in range(BEAMS)]
+
+
 def build_pools():
     rng = np.random.RandomState(SEED)
-    covs = [None] * 9
+    covs = [None] * 11
     covs[COV_MIX_A], directions_a = covariance(rng, [0.42, 0.24, 0.12, 0.06], 0.03)
     covs[COV_MIX_B], directions_b = covariance(rng, [0.5, 0.2, 0.1, 0.05], 0.04)
     covs[COV_STRONG], _ = covariance(rng, [0.6, 0.37], 0.0)
@@ -133,14 +157,18 @@ def build_pools():
     covs[COV_MUTED] = muted
     covs[COV_MIN] = constant_matrix(-32768, -32768)
     covs[COV_MAX] = constant_matrix(32767, 32767)
+    covs[COV_RANK1_10] = rank_one_matrix(10)
+    covs[COV_RANK1_24] = rank_one_matrix(24)
 
-    wgts = [None] * 12
+    wgts = [None] * 14
     for index in range(8):
         wgts[index] = weights(rng, directions_a if index % 2 == 0 else directions_b, 0.2)
     wgts[WGT_OVER] = full_scale_weights(rng)
     wgts[WGT_MIN] = constant_weights(-32768, -32768)
     wgts[WGT_MAX] = constant_weights(32767, 32767)
     wgts[WGT_ZERO] = constant_weights(0, 0)
+    wgts[WGT_RANK1_10] = steered_weights(10)
+    wgts[WGT_RANK1_24] = steered_weights(24)
     return covs, wgts
 
 
@@ -502,7 +530,9 @@ def sweep_ring():
     for k in range(steps):
         s.ring_reset()
         s.iterate(matrices[k])
-        s.expect(s.core.valid_mask == 0xF, "reset configuration gives four valid vectors")
+        # every slot ends valid, weak or zero only when DIMS 4, the reset value, was used
+        formed = s.core.valid_mask | s.core.zero_flags | s.core.weak_flags
+        s.expect(formed == 0xF, "reset configuration forms all four slots")
         s.dump()
     s.iterate(matrices[steps])
     s.project(0)
@@ -528,6 +558,38 @@ def sweep_core():
         beams = s.project(k % 8)
         s.expect(beams != previous, "consecutive steps give different outputs")
         previous = beams
+    s.dump()
+    return s
+
+
+def rank_one():
+    s = Scenario("rank_one")
+    s.dump()
+    shift16 = s.add_config(4, 1, 16, 38)
+
+    # RQ_SHIFT 16
+    s.core_reset()
+    s.ring_reset()
+    s.ring_write(REG_CONFIG, s.configs[shift16][0])
+    s.iterate(COV_RANK1_10)
+    s.expect(s.core.valid_mask == 0x1, "a rank-one matrix at RQ_SHIFT 16 gives one valid vector")
+    s.expect(s.core.weak_flags == 0xE, "slots 1 to 3 are weak at RQ_SHIFT 16")
+    s.dump()
+    beams = s.project(WGT_RANK1_10)
+    s.expect(all(beam[:3] == [(1, 0), (1, 0), (-1, 0)] for beam in beams),
+             "every beam steered at the aggressor begins (1, 0), (1, 0), (-1, 0)")
+    s.expect(max(abs(part) for beam in beams for element in beam for part in element) <= 1,
+             "the aggressor is nulled to the rounding level")
+    s.dump()
+
+    # reset configuration
+    s.core_reset()
+    s.ring_reset()
+    s.iterate(COV_RANK1_24)
+    s.expect(s.core.valid_mask == 0x1, "a rank-one matrix at the reset configuration gives one valid vector")
+    s.expect(s.core.weak_flags == 0xE, "slots 1 to 3 are weak at the reset configuration")
+    s.dump()
+    s.project(WGT_RANK1_24)
     s.dump()
     return s
 
@@ -562,7 +624,7 @@ def ring():
 
 
 SCENARIOS = [workload, review_order, review_basis, review_second, numeric, framing, reset_traffic,
-             reset_minimum, sweep_ring, sweep_core, ring]
+             reset_minimum, sweep_ring, sweep_core, ring, rank_one]
 
 
 # FILES

@@ -18,6 +18,7 @@ runs=(
   "+test=sweep_ring +verilator+quiet"
   "+test=sweep_core +verilator+quiet"
   "+test=ring +verilator+quiet"
+  "+test=rank_one +verilator+quiet"
 )
 
 # BUILD

@@ -17,6 +17,7 @@ module sequencer_view #(
   input  logic         beat_taken,
   input  logic         coef_saturated,
   input  logic [5:0]   norm_lead,
+  input  logic [3:0]   coef_lead,
   input  logic         scale_valid,
   input  logic         scale_zero,
   output logic [194:0] view
@@ -163,6 +164,7 @@ module beat_reset_miter (
   input  logic        beat_taken,
   input  logic        coef_saturated,
   input  logic [5:0]  norm_lead,
+  input  logic [3:0]  coef_lead,
   input  logic        scale_valid,
   input  logic        scale_zero
 );

@@ -69,6 +69,7 @@ module cov_timing_check (
   input  logic         beat_taken,
   input  logic         coef_saturated,
   input  logic [5:0]   norm_lead,
+  input  logic [3:0]   coef_lead,
   input  logic         scale_valid,
   input  logic         scale_zero
 );
@@ -166,6 +167,7 @@ module cov_timing_check (
     .norm_valid              (),
     .coef_saturated          (coef_saturated),
     .norm_lead               (norm_lead),
+    .coef_lead               (coef_lead),
     .scale_valid             (scale_valid),
     .scale_zero              (scale_zero),
     .lane_load               (),

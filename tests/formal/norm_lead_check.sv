@@ -229,6 +229,7 @@ module norm_lead_sequencer (
   input  logic         beat_taken,
   input  logic         coef_saturated,
   input  logic [5:0]   norm_lead,
+  input  logic [3:0]   coef_lead,
   input  logic         scale_valid,
   input  logic         scale_zero,
   output logic [194:0] view
@@ -353,6 +354,7 @@ module norm_lead_sequencer_miter (
   input  logic        beat_taken,
   input  logic        coef_saturated,
   input  logic [5:0]  norm_lead,
+  input  logic [3:0]  coef_lead,
   input  logic        scale_valid,
   input  logic        scale_zero,
   input  logic [5:0]  free_lead

@@ -1,10 +1,16 @@
 # Bench
 
 `tests/run_bench.sh` builds `tb/cnb_tb.sv` with Verilator and runs the
-eleven runs listed at its top, which are also the plusargs of
+twelve runs listed at its top, which are also the plusargs of
 `design.json`. Each run reads the frames and expected results that
 `tests/gen_cases.py` generates from the reference model into
 `tests/cases/`.
+
+The `rank_one` run resets both domains for 40 core cycles and iterates
+on a rank-one covariance, once at `RQ_SHIFT` 16 and once at the reset
+configuration. Slots 1 to 3 must come out weak, leaving a valid mask of
+0x1, and a weight frame steered at the aggressor must be nulled to the
+rounding level at `RQ_SHIFT` 16.
 
 ## Surviving mutants
 
