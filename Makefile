@@ -245,20 +245,9 @@ ci: cases
 	echo "RTL checks exit $$rtl_status, layout checks exit $$layout"; \
 	test $$rtl_status -eq 0 && test $$layout -eq 0
 
-# The lock is left out of CI until the locked test cases are renewed from 23ed3af: the cases
-# regenerated at three lanes differ from the locked ones in the ID register word alone, so
-# 'signoff lock' fails on those 11 regs.hex files, and the sign-off tool accepts no pending row
-# for the lock. The early run always includes the lock, so it is left out of CI for as long;
-# 'make signoff-early' and 'make signoff' still run both, and fail on the lock.
-CI_FUNCTION_CHECKS = design,bench,coverage,mutants
+ci-rtl: test signoff-function
 
-.PHONY: ci-signoff-function
-ci-signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff/function
-
-ci-rtl: test ci-signoff-function
-
-ci-layout: check-place floorplan-targets scan-flush
+ci-layout: check-place signoff-early floorplan-targets scan-flush
 
 # Worst setup paths into the three-lane datapath's register classes on the placed database, with
 # the placement estimate at the slow corner and ideal clocks. FLOW_WORK may name another run's

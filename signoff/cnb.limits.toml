@@ -74,8 +74,8 @@ figure = "iteration_cycles_at_4_lanes"
 value = "bench_max_iteration_cycles * bench_lanes / 4"
 max = 5600
 
-# Outline fixed at the release 1.2 RTL freeze: die 217.026 x 169.320 um (core 214.866 x 167.160 um, 54% starting utilization).
+# Outline fixed at the release 1.3 RTL freeze: die 215.514 x 165.000 um (core 213.354 x 162.840 um, 54% starting utilization).
 [[goal]]
 figure = "die_area_um2"
-min = 36746.6
-max = 36747.1
+min = 35559.6
+max = 35560.1
