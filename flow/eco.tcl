@@ -44,119 +44,33 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# WIRES TO REDO
-# A net is rerouted when one of its cells is new, resized or moved, or lies beside such a cell,
-# since a new cell sits where the routed layout had filler, under its neighbours' pin access.
-# With only the changed cells' nets free, run 16's first ECO still had 396 spacing violations on
-# M1 and M2 after two iterations and was stopped there. With the neighbours' nets free too, the
-# same ECO came to none at the fourth.
-set changed_nets {}
+# CHANGED CELLS
 set changed_cells 0
-set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                   [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed_cells
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 950 "ECO changed $changed_cells cells; the [dict size $changed_nets] nets of those and\
-  [expr {$neighbours - $changed_cells}] cells beside them are routed again."
+utl::info FLW 950 "ECO changed $changed_cells cells."
 if {$changed_cells == 0} {
   utl::warn FLW 951 "Hold repair changed nothing."
 }
 
 # ROUTING
-# The router can stop with DRT-1231 on a pin next to an untouched net's wire, which leaves the
-# pin no access point. The nets on those pins, read from this step's log, lose their wires too
-# and the routing starts again, at most three times.
+# Every signal net is routed again from its global route guides. Routing only the changed
+# nets among the kept wires stalled at hundreds of spacing violations beside the new cells.
 global_route -end_incremental
-set attempt 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
-  if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
-    error $message
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set log [open $::env(LOG_DIR)/6_0_eco.log]
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-    lappend pins $pin
-  }
-  close $log
-  if {[llength $pins] == 0} {
-    error "DRT-1231 named no pin in $::env(LOG_DIR)/6_0_eco.log."
-  }
-  global_route -start_incremental
-  # The stopped pass has left its part-routed wires on the nets it was routing, and the next
-  # pass started from them: run 18's second pass came down to 702 violations and then stood
-  # there for 15 iterations, which those kept wires may explain (not shown). So those nets lose
-  # their wires again too.
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  foreach pin [lsort -unique $pins] {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, which is not in the layout."
-    }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::info FLW 953 "Routing [$net getName] again for pin $pin."
-    }
-  }
-  global_route -end_incremental
 }
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-  # Every signal net is then routed again from its global route guides, which the reroute keeps.
-  utl::warn FLW 954 "Detailed routing after the ECO left $violations violations;\
- every signal net is routed again from its guides."
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -droute_end_iter 30
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    utl::error FLW 952 "Detailed routing after the ECO left $violations violations."
-  }
+  utl::error FLW 952 "Detailed routing after the ECO left $violations violations."
 }
 
 # FILL AND SUPPLY
