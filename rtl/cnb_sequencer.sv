@@ -212,6 +212,10 @@ module cnb_sequencer (
   logic [19:0] span_grades;             // grade 5k+4:5k of each valid slot of the half being formed
   logic [19:0] skew_grades;
   logic [5:0]  skew_least;              // rounding grade and the skew grades of the earlier valid slots
+  logic [5:0]  leak;                    // grade of the loading coefficient's leak
+  logic [4:0]  first_span;              // grades of the target if it is valid
+  logic [4:0]  residual_span;
+  logic [4:0]  residual_skew;
   logic [6:0]  lead_sum;
 
   // BASIS HALVES
@@ -380,6 +384,11 @@ module cnb_sequencer (
   assign vector_coef_ready = coef_wait[3*vector +: 3] == 3'd0;
   assign final_iteration = iteration == last_iteration;
   assign lead_sum = {1'b0, bound} + {1'b0, norm_lead};
+
+  assign leak = leak_grade(span_grades[5*coef_index +: 5], coef_lead);
+  assign first_span = 5'(least(first_lead, GRADE_UNIT));
+  assign residual_span = residual_grade(least(first_lead, ROUNDING_GRADE), second_lead);
+  assign residual_skew = residual_grade(skew_least, second_lead);
 
   always_comb begin
     skew_least = ROUNDING_GRADE;
@@ -791,7 +800,7 @@ module cnb_sequencer (
 
       // Each Gram-Schmidt coefficient adds the leak of its slot's span error to the bound.
       if (coef_load && (state == GS_COEF || state == GS_UPDATE)) begin
-        bound <= least(bound, leak_grade(span_grades[5*coef_index +: 5], coef_lead));
+        bound <= least(bound, leak);
       end
 
       case (state)
@@ -954,8 +963,12 @@ module cnb_sequencer (
                 end else if (orthogonal_mask == 4'd0) begin
                   valid_mask[{next_half, target}] <= 1'b1;
                   start_mask[{next_half, target}] <= 1'b1;
-                  span_grades[5*target +: 5] <= 5'(least(first_lead, GRADE_UNIT));
-                  skew_grades[5*target +: 5] <= 5'(GRADE_UNIT);
+                  for (int k = 0; k < 4; k++) begin
+                    if (target == 2'(k)) begin
+                      span_grades[5*k +: 5] <= first_span;
+                      skew_grades[5*k +: 5] <= 5'(GRADE_UNIT);
+                    end
+                  end
                   state <= GS_NEXT;
                 end else begin
                   vector <= orthogonal_first;
@@ -968,8 +981,12 @@ module cnb_sequencer (
                   weak_work[target] <= 1'b1;
                 end else begin
                   valid_mask[{next_half, target}] <= 1'b1;
-                  span_grades[5*target +: 5] <= residual_grade(least(first_lead, ROUNDING_GRADE), second_lead);
-                  skew_grades[5*target +: 5] <= residual_grade(skew_least, second_lead);
+                  for (int k = 0; k < 4; k++) begin
+                    if (target == 2'(k)) begin
+                      span_grades[5*k +: 5] <= residual_span;
+                      skew_grades[5*k +: 5] <= residual_skew;
+                    end
+                  end
                 end
                 state <= GS_NEXT;
               end
