@@ -76,7 +76,8 @@
       "+test=sweep_ring +verilator+quiet",
       "+test=sweep_core +verilator+quiet",
       "+test=ring +verilator+quiet",
-      "+test=rank_one +verilator+quiet"
+      "+test=rank_one +verilator+quiet",
+      "+test=grades +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,6 +40,7 @@ module cnb_tb;
   localparam int COV_MAX = 8;
   localparam int COV_RANK1_10 = 9;
   localparam int COV_RANK1_24 = 10;
+  localparam int COV_GRADES = 11;
   localparam int WGT_OVER = 8;
   localparam int WGT_MIN = 9;
   localparam int WGT_MAX = 10;
@@ -1280,6 +1281,22 @@ module cnb_tb;
     check_dump(5);
   endtask
 
+  // Four valid vectors only if the small negative coefficient's lead is right
+  task automatic test_grades();
+    start_bench();
+
+    phase = "grades iteration";
+    apply_config(0);
+    @(negedge core_clk);
+    cov_frame(COV_GRADES);
+    check_dump(2);
+
+    phase = "grades projection";
+    @(negedge core_clk);
+    wgt_frame(0);
+    check_dump(3);
+  endtask
+
   // MAIN
   initial begin
     core_min_cycles = min_core_cycles();
@@ -1303,6 +1320,7 @@ module cnb_tb;
         "sweep_core": test_sweep_core();
         "ring": test_ring();
         "rank_one": test_rank_one();
+        "grades": test_grades();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -50,6 +50,7 @@ COV_MIN = 7
 COV_MAX = 8
 COV_RANK1_10 = 9
 COV_RANK1_24 = 10
+COV_GRADES = 11
 WGT_OVER = 8
 WGT_MIN = 9
 WGT_MAX = 10
@@ -136,9 +137,30 @@ def steered_weights(bin_index):
     return [[(int(real[e]), int(imag[e])) for e in range(ELEMENTS)] for _ in range(BEAMS)]
 
 
+# Two aggressors and a noise floor, drawn in this order from their own generator. The last
+# target's coefficient against slot 2 is small and negative, and its lead decides whether
+# slot 3 passes the residual test at DIMS 4, ITERATIONS 2, RQ_SHIFT 19.
+def graded_mix():
+    rng = np.random.default_rng(4491)
+    rank = int(rng.integers(2, 5))
+    matrix = np.zeros((ELEMENTS, ELEMENTS), dtype=complex)
+    power = rng.uniform(0.3, 0.9)
+    for _ in range(rank):
+        if rng.random() < 0.5:
+            direction = np.exp(2j * np.pi * rng.random(ELEMENTS))
+        else:
+            direction = np.exp(2j * np.pi * int(rng.integers(0, ELEMENTS)) * np.arange(ELEMENTS) / ELEMENTS)
+        matrix += power * np.outer(direction, direction.conj())
+        power *= 10 ** (-rng.uniform(0.5, 3.5))
+    if rng.random() < 0.5:
+        matrix += rng.uniform(0, 0.05) * np.eye(ELEMENTS)
+    matrix *= rng.uniform(0.3, 0.95) / max(1e-9, np.abs(matrix).max())
+    return to_rows(*quantize(matrix))
+
+
 def build_pools():
     rng = np.random.RandomState(SEED)
-    covs = [None] * 11
+    covs = [None] * 12
     covs[COV_MIX_A], directions_a = covariance(rng, [0.42, 0.24, 0.12, 0.06], 0.03)
     covs[COV_MIX_B], directions_b = covariance(rng, [0.5, 0.2, 0.1, 0.05], 0.04)
     covs[COV_STRONG], _ = covariance(rng, [0.6, 0.37], 0.0)
@@ -159,6 +181,7 @@ def build_pools():
     covs[COV_MAX] = constant_matrix(32767, 32767)
     covs[COV_RANK1_10] = rank_one_matrix(10)
     covs[COV_RANK1_24] = rank_one_matrix(24)
+    covs[COV_GRADES] = graded_mix()
 
     wgts = [None] * 14
     for index in range(8):
@@ -242,8 +265,10 @@ class Scenario:
 
     def iterate(self, cov):
         before = self.counters()
-        self.core.iteration_job(COVS[cov])
+        job = self.core.begin_iteration_job(COVS[cov])
+        job.finish()
         self.irq_status |= self.changed_bits(before, self.counters())
+        return job
 
     def project(self, wgt, killed=False):
         before = self.counters()
@@ -594,6 +619,34 @@ def rank_one():
     return s
 
 
+def grades():
+    s = Scenario("grades")
+    s.dump()
+    four = s.add_config(4, 2, 19, 38)
+    s.apply_config(four)
+    job = s.iterate(COV_GRADES)
+    s.expect(s.core.status == 0x00F, "four valid vectors, no zero or weak flag")
+    s.expect(not job.rq_saturated, "no R Q element saturates")
+
+    # The case is only worth running if a wrong lead changes STATUS, so the job is run again
+    # with bit 11 of the coefficient's real part read as 0 where the lead is taken.
+    lead = model.coef_lead
+    model.coef_lead = lambda real, imag: lead(real & ~0x800, imag)
+    try:
+        faulty = Scenario("grades")
+        faulty.apply_config(faulty.add_config(4, 2, 19, 38))
+        faulty.iterate(COV_GRADES)
+    finally:
+        model.coef_lead = lead
+    s.expect(faulty.core.status != s.core.status,
+             "the lead read with bit 11 of the real part cleared changes STATUS")
+    s.dump()
+
+    s.project(0)
+    s.dump()
+    return s
+
+
 def ring():
     s = Scenario("ring")
     s.dump()
@@ -624,7 +677,7 @@ def ring():
 
 
 SCENARIOS = [workload, review_order, review_basis, review_second, numeric, framing, reset_traffic,
-             reset_minimum, sweep_ring, sweep_core, ring, rank_one]
+             reset_minimum, sweep_ring, sweep_core, ring, rank_one, grades]
 
 
 # FILES

@@ -19,6 +19,7 @@ runs=(
   "+test=sweep_core +verilator+quiet"
   "+test=ring +verilator+quiet"
   "+test=rank_one +verilator+quiet"
+  "+test=grades +verilator+quiet"
 )
 
 # BUILD
