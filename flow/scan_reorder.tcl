@@ -132,20 +132,31 @@ dict for {chain entries} $chains {
   set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
 
   # The chain starts behind the port's input buffer: run 19's order joined three new heads to
-  # the port net itself, past the buffer (sign-off 'electrical', port_buffers).
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set previous ""
-  foreach iterm [$port_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      if {$previous ne ""} {
-        utl::error FLW 969 "scan_in\[$chain\] drives more than one buffer."
+  # the port net itself, past the buffer (sign-off 'electrical', port_buffers). Hold repair at
+  # placement can put a hold buffer between the port and its input buffer, so the head joins the
+  # net behind the last buffer of that series.
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set buffers 0
+  while 1 {
+    set loads {}
+    foreach iterm [$previous getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
-      set previous [[[$iterm getInst] findITerm Y] getNet]
     }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match {BUF*} [[$buffer getMaster] getName]]
+        && ![string match {HB*} [[$buffer getMaster] getName]]} {
+      break
+    }
+    set previous [[$buffer findITerm Y] getNet]
+    incr buffers
   }
-  if {$previous eq "" || $previous eq "NULL"} {
-    utl::error FLW 970 "scan_in\[$chain\] drives no input buffer."
+  if {$buffers == 0} {
+    utl::error FLW 970 "scan_in\[$chain\] does not drive one input buffer alone."
   }
   set index 0
   foreach flop $order {
