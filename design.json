@@ -76,8 +76,7 @@
       "+test=sweep_ring +verilator+quiet",
       "+test=sweep_core +verilator+quiet",
       "+test=ring +verilator+quiet",
-      "+test=rank_one +verilator+quiet",
-      "+test=grades +verilator+quiet"
+      "+test=residual +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

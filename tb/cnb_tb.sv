@@ -1257,11 +1257,13 @@ module cnb_tb;
     check_dump(8);
   endtask
 
-  // Rank-one aggressor after a reset of both domains, first at RQ_SHIFT 16, then at the reset configuration
-  task automatic test_rank_one();
+  // Residual test: a rank-one aggressor at RQ_SHIFT 16 and at the reset configuration, then a
+  // covariance whose slot 3 is decided by a small coefficient's leak grade, each after a reset of
+  // both domains
+  task automatic test_residual();
     start_bench();
 
-    phase = "rank_one RQ_SHIFT 16";
+    phase = "residual rank one RQ_SHIFT 16";
     reset_both(40);
     apply_config_word(0);
     @(negedge core_clk);
@@ -1271,7 +1273,7 @@ module cnb_tb;
     wgt_frame(WGT_RANK1_10);
     check_dump(3);
 
-    phase = "rank_one reset configuration";
+    phase = "residual rank one reset configuration";
     reset_both(40);
     @(negedge core_clk);
     cov_frame(COV_RANK1_24);
@@ -1279,22 +1281,16 @@ module cnb_tb;
     @(negedge core_clk);
     wgt_frame(WGT_RANK1_24);
     check_dump(5);
-  endtask
 
-  // Four valid vectors only if the small negative coefficient's lead is right
-  task automatic test_grades();
-    start_bench();
-
-    phase = "grades iteration";
-    apply_config(0);
+    phase = "residual leak grade";
+    reset_both(40);
+    apply_config(1);
     @(negedge core_clk);
     cov_frame(COV_GRADES);
-    check_dump(2);
-
-    phase = "grades projection";
+    check_dump(6);
     @(negedge core_clk);
     wgt_frame(0);
-    check_dump(3);
+    check_dump(7);
   endtask
 
   // MAIN
@@ -1319,8 +1315,7 @@ module cnb_tb;
         "sweep_ring": test_sweep_ring();
         "sweep_core": test_sweep_core();
         "ring": test_ring();
-        "rank_one": test_rank_one();
-        "grades": test_grades();
+        "residual": test_residual();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -587,12 +587,13 @@ def sweep_core():
     return s
 
 
-def rank_one():
-    s = Scenario("rank_one")
+def residual():
+    s = Scenario("residual")
     s.dump()
     shift16 = s.add_config(4, 1, 16, 38)
+    graded = s.add_config(4, 2, 19, 38)
 
-    # RQ_SHIFT 16
+    # rank one at RQ_SHIFT 16
     s.core_reset()
     s.ring_reset()
     s.ring_write(REG_CONFIG, s.configs[shift16][0])
@@ -607,7 +608,7 @@ def rank_one():
              "the aggressor is nulled to the rounding level")
     s.dump()
 
-    # reset configuration
+    # rank one at the reset configuration
     s.core_reset()
     s.ring_reset()
     s.iterate(COV_RANK1_24)
@@ -616,14 +617,11 @@ def rank_one():
     s.dump()
     s.project(WGT_RANK1_24)
     s.dump()
-    return s
 
-
-def grades():
-    s = Scenario("grades")
-    s.dump()
-    four = s.add_config(4, 2, 19, 38)
-    s.apply_config(four)
+    # slot 3 decided by a small negative coefficient's leak grade
+    s.core_reset()
+    s.ring_reset()
+    s.apply_config(graded)
     job = s.iterate(COV_GRADES)
     s.expect(s.core.status == 0x00F, "four valid vectors, no zero or weak flag")
     s.expect(not job.rq_saturated, "no R Q element saturates")
@@ -633,15 +631,13 @@ def grades():
     lead = model.coef_lead
     model.coef_lead = lambda real, imag: lead(real & ~0x800, imag)
     try:
-        faulty = Scenario("grades")
-        faulty.apply_config(faulty.add_config(4, 2, 19, 38))
-        faulty.iterate(COV_GRADES)
+        faulty = model.CnbCore()
+        faulty.set_config(4, 2, 19, 38)
+        faulty.iteration_job(COVS[COV_GRADES])
     finally:
         model.coef_lead = lead
-    s.expect(faulty.core.status != s.core.status,
-             "the lead read with bit 11 of the real part cleared changes STATUS")
+    s.expect(faulty.status != s.core.status, "the lead read with bit 11 of the real part cleared changes STATUS")
     s.dump()
-
     s.project(0)
     s.dump()
     return s
@@ -677,7 +673,7 @@ def ring():
 
 
 SCENARIOS = [workload, review_order, review_basis, review_second, numeric, framing, reset_traffic,
-             reset_minimum, sweep_ring, sweep_core, ring, rank_one, grades]
+             reset_minimum, sweep_ring, sweep_core, ring, residual]
 
 
 # FILES

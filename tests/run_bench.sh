@@ -18,8 +18,7 @@ runs=(
   "+test=sweep_ring +verilator+quiet"
   "+test=sweep_core +verilator+quiet"
   "+test=ring +verilator+quiet"
-  "+test=rank_one +verilator+quiet"
-  "+test=grades +verilator+quiet"
+  "+test=residual +verilator+quiet"
 )
 
 # BUILD

@@ -1,26 +1,26 @@
 # Bench
 
 `tests/run_bench.sh` builds `tb/cnb_tb.sv` with Verilator and runs the
-thirteen runs listed at its top, which are also the plusargs of
-`design.json`. Each run reads the frames and expected results that
-`tests/gen_cases.py` generates from the reference model into
-`tests/cases/`.
+twelve runs listed at its top, which are also the plusargs of
+`design.json` (the sign-off tool takes at most twelve). Each run reads
+the frames and expected results that `tests/gen_cases.py` generates from
+the reference model into `tests/cases/`.
 
-The `rank_one` run resets both domains for 40 core cycles and iterates
-on a rank-one covariance, once at `RQ_SHIFT` 16 and once at the reset
-configuration. Slots 1 to 3 must come out weak, leaving a valid mask of
-0x1, and a weight frame steered at the aggressor must be nulled to the
-rounding level at `RQ_SHIFT` 16.
+The `residual` run holds the residual test of the Gram-Schmidt step to
+three cases, each after a reset of both domains for 40 core cycles:
 
-The `grades` run iterates from reset on two aggressors over a noise
-floor (covariance frame 11) at `DIMS` 4, `ITERATIONS` 2, `RQ_SHIFT` 19
-and `RESIDUAL_MIN` 38, and then projects weight frame 0. The last
-target's coefficient against slot 2 is about (-975, 542), with a lead
-of 9 and a leak grade of 19, and that grade is what lets slot 3 pass.
-`STATUS` must read 0x00F. A lead of 11 or more makes slot 3 weak
-(0x807), so a lead that takes bit 11 of the coefficient's real part as
-0 fails the run. The generator plants that fault in the model and stops
-if `STATUS` does not change.
+- A rank-one covariance at `RQ_SHIFT` 16 and one at the reset
+  configuration. Slots 1 to 3 must come out weak, leaving a valid mask
+  of 0x1, and at `RQ_SHIFT` 16 a weight frame steered at the aggressor
+  must be nulled to the rounding level.
+- Two aggressors over a noise floor (covariance frame 11) at `DIMS` 4,
+  `ITERATIONS` 2, `RQ_SHIFT` 19 and `RESIDUAL_MIN` 38, then a projection
+  of weight frame 0. The last target's coefficient against slot 2 is
+  about (-975, 542), with a lead of 9 and a leak grade of 19, and that
+  grade is what lets slot 3 pass. `STATUS` must read 0x00F. A lead of
+  11 or more makes slot 3 weak (0x807), so a lead that takes bit 11 of
+  the coefficient's real part as 0 fails the run. The generator plants
+  that fault in the model and stops if `STATUS` does not change.
 
 ## Surviving mutants
 
