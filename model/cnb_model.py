@@ -24,6 +24,7 @@ NORM_MIN = 4096
 # about 11 * 2^(30 - g) squared LSBs at the normalized scale.
 GRADE_UNIT = 30         # a normalized vector's power is about 2^30; the greatest grade
 ROUNDING_GRADE = 29     # the roundings of steps 3b and 3e together
+GAIN_GRADE = 52         # a normalized vector's squared norm is within 2^-11 of 2^30
 ID_VALUE = 0x434E_0000 | (LANES << 8) | 0x01
 
 # REGISTER ADDRESSES
@@ -57,6 +58,11 @@ def coef_lead(c_real, c_imag):
 def leak_grade(span, c_real, c_imag):
     """Grade of the span error of q_i that coefficient c_i carries into a residual."""
     return max(0, min(GRADE_UNIT, span + GRADE_UNIT - 3 - 2 * coef_lead(c_real, c_imag)))
+
+
+def gain_grade(c_real, c_imag):
+    """Grade of the normalization's gain error of q_i that coefficient c_i leaves along q_i."""
+    return max(0, min(GRADE_UNIT, GAIN_GRADE - 2 * coef_lead(c_real, c_imag)))
 
 
 def residual_grade(lead, base):
@@ -482,6 +488,7 @@ class CnbCore:
 
             terms = []
             leaks = []
+            gains = []
             for i in earlier:
                 q_real = self.slot_real[nxt][i]
                 q_imag = self.slot_imag[nxt][i]
@@ -490,6 +497,7 @@ class CnbCore:
                     self._count_saturation()
                 terms.append((c_real, c_imag, q_real, q_imag))
                 leaks.append(leak_grade(span_grade[i], c_real, c_imag))
+                gains.append(gain_grade(c_real, c_imag))
             v_real, v_imag = _subtract(v_real, v_imag, terms)
 
             norm = _norm(v_real, v_imag)
@@ -502,14 +510,14 @@ class CnbCore:
             self.slot_real[nxt][j] = v_real
             self.slot_imag[nxt][j] = v_imag
             self.start[nxt] |= 1 << j
-            skew = min([ROUNDING_GRADE] + [skew_grade[i] for i in earlier])
-            bound = min([first_lead, skew] + leaks)
+            span = min([first_lead, ROUNDING_GRADE] + leaks)
+            skew = min([ROUNDING_GRADE] + [skew_grade[i] for i in earlier] + gains)
             lead = norm.bit_length() - 1
-            if bound + lead < job.residual_min:
+            if min(span, skew) + lead < job.residual_min:
                 weak_flags |= 1 << j
             else:
                 self.valid[nxt] |= 1 << j
-                span_grade[j] = residual_grade(lead, min(first_lead, ROUNDING_GRADE))
+                span_grade[j] = residual_grade(lead, span)
                 skew_grade[j] = residual_grade(lead, skew)
 
         self.cur = nxt

@@ -170,6 +170,11 @@ module cnb_sequencer (
     leak_grade = sum[6] ? 6'd0 : least(sum[5:0], GRADE_UNIT);
   endfunction
 
+  // 52 less twice the coefficient's lead, at most 30.
+  function automatic logic [5:0] gain_grade(input logic [3:0] lead);
+    gain_grade = lead < 4'd11 ? GRADE_UNIT : 6'd52 - {1'b0, lead, 1'b0};
+  endfunction
+
   // base + lead - 30, between 0 and 30.
   function automatic logic [4:0] residual_grade(input logic [5:0] base, input logic [5:0] lead);
     logic [6:0] sum;
@@ -207,12 +212,14 @@ module cnb_sequencer (
   logic        weak_pending;
   logic [5:0]  residual_min;            // least sum of bound and residual lead
   logic [5:0]  first_lead;              // leading one of the first norm
-  logic [5:0]  bound;                   // least grade of the target's error sources
+  logic [5:0]  span_bound;              // least grade of the target's span errors
+  logic [5:0]  skew_bound;              // least grade of the target's skews
   logic [5:0]  second_lead;             // leading one of the residual's norm
   logic [19:0] span_grades;             // grade 5k+4:5k of each valid slot of the half being formed
   logic [19:0] skew_grades;
   logic [5:0]  skew_least;              // rounding grade and the skew grades of the earlier valid slots
-  logic [5:0]  leak;                    // grade of the loading coefficient's leak
+  logic [5:0]  leak;                    // grades of the loading coefficient
+  logic [5:0]  gain;
   logic [4:0]  first_span;              // grades of the target if it is valid
   logic [4:0]  residual_span;
   logic [4:0]  residual_skew;
@@ -383,12 +390,13 @@ module cnb_sequencer (
   assign target_last_dim = {1'b0, target} == dims - 3'd1;
   assign vector_coef_ready = coef_wait[3*vector +: 3] == 3'd0;
   assign final_iteration = iteration == last_iteration;
-  assign lead_sum = {1'b0, bound} + {1'b0, norm_lead};
+  assign lead_sum = {1'b0, least(span_bound, skew_bound)} + {1'b0, norm_lead};
 
   assign leak = leak_grade(span_grades[5*coef_index +: 5], coef_lead);
+  assign gain = gain_grade(coef_lead);
   assign first_span = 5'(least(first_lead, GRADE_UNIT));
-  assign residual_span = residual_grade(least(first_lead, ROUNDING_GRADE), second_lead);
-  assign residual_skew = residual_grade(skew_least, second_lead);
+  assign residual_span = residual_grade(span_bound, second_lead);
+  assign residual_skew = residual_grade(skew_bound, second_lead);
 
   always_comb begin
     skew_least = ROUNDING_GRADE;
@@ -760,7 +768,8 @@ module cnb_sequencer (
       rq_shift <= 5'd0;
       residual_min <= 6'd0;
       first_lead <= 6'd0;
-      bound <= 6'd0;
+      span_bound <= 6'd0;
+      skew_bound <= 6'd0;
       second_lead <= 6'd0;
       span_grades <= 20'd0;
       skew_grades <= 20'd0;
@@ -798,9 +807,10 @@ module cnb_sequencer (
         lfsr <= lfsr_4;
       end
 
-      // Each Gram-Schmidt coefficient adds the leak of its slot's span error to the bound.
+      // Each Gram-Schmidt coefficient adds its slot's span error and gain error to the bounds.
       if (coef_load && (state == GS_COEF || state == GS_UPDATE)) begin
-        bound <= least(bound, leak);
+        span_bound <= least(span_bound, leak);
+        skew_bound <= least(skew_bound, gain);
       end
 
       case (state)
@@ -940,7 +950,8 @@ module cnb_sequencer (
             end else begin
               if (!second_pass) begin
                 first_lead <= norm_lead;
-                bound <= least(norm_lead, skew_least);
+                span_bound <= least(norm_lead, ROUNDING_GRADE);
+                skew_bound <= skew_least;
                 weak_pending <= norm_lead < NORM_FLOOR_LEAD;
               end else begin
                 second_lead <= norm_lead;

@@ -137,11 +137,11 @@ def steered_weights(bin_index):
     return [[(int(real[e]), int(imag[e])) for e in range(ELEMENTS)] for _ in range(BEAMS)]
 
 
-# Two aggressors and a noise floor, drawn in this order from their own generator. The last
-# target's coefficient against slot 2 is small and negative, and its lead decides whether
-# slot 3 passes the residual test at DIMS 4, ITERATIONS 2, RQ_SHIFT 19.
+# Aggressors of falling power and a noise floor, drawn in this order from their own generator.
+# The last target's coefficient against slot 2 is small and negative, and its lead decides
+# whether slot 3 passes the residual test at DIMS 4, ITERATIONS 2, RQ_SHIFT 20.
 def graded_mix():
-    rng = np.random.default_rng(4491)
+    rng = np.random.default_rng(4790)
     rank = int(rng.integers(2, 5))
     matrix = np.zeros((ELEMENTS, ELEMENTS), dtype=complex)
     power = rng.uniform(0.3, 0.9)
@@ -591,7 +591,7 @@ def residual():
     s = Scenario("residual")
     s.dump()
     shift16 = s.add_config(4, 1, 16, 38)
-    graded = s.add_config(4, 2, 19, 38)
+    graded = s.add_config(4, 2, 20, 38)
 
     # rank one at RQ_SHIFT 16
     s.core_reset()
@@ -632,7 +632,7 @@ def residual():
     model.coef_lead = lambda real, imag: lead(real & ~0x800, imag)
     try:
         faulty = model.CnbCore()
-        faulty.set_config(4, 2, 19, 38)
+        faulty.set_config(4, 2, 20, 38)
         faulty.iteration_job(COVS[COV_GRADES])
     finally:
         model.coef_lead = lead

@@ -13,11 +13,11 @@ three cases, each after a reset of both domains for 40 core cycles:
   configuration. Slots 1 to 3 must come out weak, leaving a valid mask
   of 0x1, and at `RQ_SHIFT` 16 a weight frame steered at the aggressor
   must be nulled to the rounding level.
-- Two aggressors over a noise floor (covariance frame 11) at `DIMS` 4,
-  `ITERATIONS` 2, `RQ_SHIFT` 19 and `RESIDUAL_MIN` 38, then a projection
-  of weight frame 0. The last target's coefficient against slot 2 is
-  about (-975, 542), with a lead of 9 and a leak grade of 19, and that
-  grade is what lets slot 3 pass. `STATUS` must read 0x00F. A lead of
+- Four aggressors of falling power over a noise floor (covariance frame
+  11) at `DIMS` 4, `ITERATIONS` 2, `RQ_SHIFT` 20 and `RESIDUAL_MIN` 38,
+  then a projection of weight frame 0. The last target's coefficient
+  against slot 2 is (-712, 38), with a lead of 9 and a leak grade of 17,
+  and that grade is what lets slot 3 pass. `STATUS` must read 0x00F. A lead of
   11 or more makes slot 3 weak (0x807), so a lead that takes bit 11 of
   the coefficient's real part as 0 fails the run. The generator plants
   that fault in the model and stops if `STATUS` does not change.
