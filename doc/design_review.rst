@@ -187,10 +187,31 @@ Found later
      - Serious
      - The residual test bounds every error in the residual: the R Q
        rounding, the roundings at the normalized scale, and each earlier
-       valid vector's span error (weighted by its coefficient) and skew,
-       kept as grades per slot (specification, "Iteration", step 3f)
-     - Run ``rank_one``; model self-test (rank-one sweep over
+       valid vector's span error (weighted by its coefficient), gain
+       error and skew, kept as grades per slot (specification,
+       "Iteration", step 3f)
+     - Run ``residual``; model self-test (rank-one sweep over
        ``RQ_SHIFT`` 14 to 22 and both plane-wave cases)
+   * - N4
+     - Two real aggressors of amplitudes 65.5 and 2.2, ``DIMS`` 4,
+       ``RQ_SHIFT`` 13: a normalized vector's squared norm is off
+       ``2^30`` by up to ``2^-11``, so the subtraction leaves
+       ``(1 - |q_0|^2) c_0`` along ``q_0``; slot 3 passed with
+       ``|q_0^H q_3|`` = 0.46 and both aggressors were left at 0.21
+     - Serious
+     - Each coefficient adds the gain grade ``52 - 2 lead(c)`` to the
+       skew bound
+     - Model self-test (the case, and the integer-rank sweep)
+   * - N5
+     - Two aggressors, ``DIMS`` 4, ``RQ_SHIFT`` 14, ``ITERATIONS`` 1:
+       ``q_1`` passed on the leak of ``q_0``'s span error but its span
+       grade counted only its own roundings, so slot 3 passed on that
+       error (mask 0xB, the strong aggressor 37 dB less nulled than at
+       ``DIMS`` 2)
+     - Serious
+     - A valid residual's span grade takes the leaks of its
+       coefficients
+     - Model self-test (the case, and the integer-rank sweep)
 
 Release 1.2 review
 ------------------

@@ -99,16 +99,16 @@ iterations does:
    f. ``n1 = real(dot(v_j, v_j))``. If ``n1 = 0``: as in a. Otherwise
       ``v_j = scale(v_j, n1)`` and ``start`` bit ``j`` is set. The
       residual test follows, with ``lead(n)`` the position of the
-      leading one of ``n`` (step 1 of "Normalization"). The bound ``b``
-      is the least of ``lead(n0)``, 29, and for every ``i`` of step d
-      ``skew[i]`` and ``min(30, max(0, span[i] + 27 - 2 * lead(c_i)))``.
-      Here ``lead(c)`` is the leading-one position of the bitwise OR of
-      the coefficient's two parts, each negative part taken as
-      ``-x - 1``, and 0 when that OR is 0. If
-      ``b + lead(n1) < RESIDUAL_MIN`` weak flag ``j`` is set and
+      leading one of ``n`` (step 1 of "Normalization") and ``lead(c)``
+      the leading-one position of the bitwise OR of a coefficient's two
+      parts, each negative part taken as ``-x - 1`` (0 when that OR is
+      0). Over the ``i`` of step d, the span bound ``p`` is the least of
+      ``lead(n0)``, 29 and ``min(30, max(0, span[i] + 27 - 2 * lead(c_i)))``,
+      and the skew bound ``s`` is the least of 29, ``skew[i]`` and
+      ``min(30, 52 - 2 * lead(c_i))``. If
+      ``min(p, s) + lead(n1) < RESIDUAL_MIN`` weak flag ``j`` is set and
       ``valid`` bit ``j`` stays 0. Otherwise ``valid`` bit ``j`` is set,
-      ``span[j] = g(min(lead(n0), 29))`` and ``skew[j] = g(s)``, with
-      ``s`` the least of 29 and ``skew[i]`` over the ``i`` of step d, and
+      ``span[j] = g(p)`` and ``skew[j] = g(s)``, with
       ``g(x) = min(30, max(0, x + lead(n1) - 30))``.
 
 4. ``cur = nxt``.
@@ -126,7 +126,7 @@ of 64 complex elements has a noise power of about 11 squared LSBs, and
 below ``n0`` = 4096 that noise turns the direction by more than about 5%.
 
 The residual test compares the residual with each error that it holds.
-An error of grade ``g`` has a power of at most ``11 * 2^(30 - g)``
+An error of grade ``g`` has a power of about ``11 * 2^(30 - g)``
 squared LSBs at the normalized scale, where a vector's squared norm is
 about ``2^30``. The grades of slots ``(nxt, k)`` are kept only until the
 iteration ends. The residual of step e holds these errors:
@@ -135,31 +135,36 @@ iteration ends. The residual of step e holds these errors:
   ``2^30 / n0``, so its grade is ``lead(n0)``.
 - The roundings of steps b and e, each at the normalized scale, whatever
   ``n0`` is. Together they have grade 29.
-- The span error of each earlier valid vector. The rounding of R Q in
-  ``V_i`` turns the span of ``q_0`` to ``q_i`` away from that of the
-  exact ``V``, and its squared sine has grade ``span[i]``. The
-  subtraction leaves it in ``v_j`` times ``|c_i|^2``, which is below
-  ``2^(2 * lead(c_i) + 3 - 30)``. The span grade of a valid residual
-  counts the roundings of R Q and of steps b and e in ``V_i`` against
-  the residual that is left.
+- The span error of each earlier valid vector. The roundings of R Q and
+  of steps b and e turn the span of ``q_0`` to ``q_i`` away from that
+  of the exact ``V``, and its squared sine has grade ``span[i]``. The
+  subtraction leaves it in ``v_j`` times ``|c_i|^2``, which is at most
+  ``2^(2 * lead(c_i) + 3 - 30)``. A valid residual carries the span
+  errors that it was left with into its own span grade.
+- The gain error of each earlier valid vector. A normalized vector's
+  squared norm is within ``2^-11`` of ``2^30`` (one Newton step), so
+  the subtraction leaves ``(1 - |q_i|^2) * c_i`` along ``q_i``, at most
+  ``2^(2 * lead(c_i) - 19)`` squared LSBs, which is grade
+  ``52 - 2 * lead(c_i)``.
 - The skew of each earlier valid vector, its component along the valid
   vectors before it, which the classical Gram-Schmidt subtracts along
   with the vector. A skew comes from the roundings of steps b and e in a
-  small residual, and from the skew of the vectors that it was
-  orthogonalized against.
+  small residual, from the gain errors, and from the skew of the
+  vectors that it was orthogonalized against.
 
 Normalizing the residual scales every error by ``2^30 / n1``, which
-gives the grades of a valid vector. With ``b + lead(n1) >=
-RESIDUAL_MIN``, the residual's power is at least ``2^(RESIDUAL_MIN -
-30) / 11`` times that of each error. At the reset value of 38 that is
-23 times. With up to eight errors of equal size, which the test does
-not separate, the residual is still about three times their sum. The
-valid vectors then keep a skew grade of at least ``RESIDUAL_MIN - 30``.
-At the reset value, ``|q_i^H q_j|`` stays below about 0.2 for any
-covariance whose R Q does not saturate, at any ``RQ_SHIFT``. The model's
-sweep of rank-one covariances finds one valid vector in every case, and
-the four vectors of a rank-four covariance overlap by less than
-``2^-10`` (model self-test).
+gives the grades of a valid vector. With ``min(p, s) + lead(n1) >=
+RESIDUAL_MIN``, the residual's power is about ``2^(RESIDUAL_MIN - 30) /
+11`` times that of each error or more. At the reset value of 38 that is
+23 times. The test does not add the errors up. Up to eleven can be
+of about equal size, and one rounding of R Q can reach 32 squared LSBs
+when its parts round the same way, so the margin over their sum can be
+far smaller in a worst case. The valid vectors keep a skew grade of at
+least ``RESIDUAL_MIN - 30``, which at the reset value puts a vector's
+component along the earlier valid vectors at about 4% of its power
+(``|q_i^H q_j|`` about 0.2). The model's sweeps of covariances of
+integer rank 1 to 3 at ``RQ_SHIFT`` 12 to 24 find no valid vector
+outside the aggressors' span (model self-test).
 
 A zero vector is restarted with a fresh pattern at the next iteration,
 so a quiet covariance never leaves the basis stuck.
@@ -1197,8 +1202,11 @@ typical view.
 
 Clock gates are described under "Clock gating".
 
-The clock tree is built from LVT buffers, with its wires estimated on
-M5. The memories' clock pins are taken off ``core_clk`` before the tree
+The tree builder uses LVT buffers (BUFx4, BUFx8 and BUFx12), with its
+wires estimated on M5. Its repair of the clock nets runs with SLVT
+allowed, like every repair after placement, and buffers the net from
+the ``core_clk`` pin to the tree's root with two SLVT buffers (BUFx12f
+and BUFx6f in runs 17 and 21). The memories' clock pins are taken off ``core_clk`` before the tree
 is built, since the tree builder would give them a branch of their own,
 clocked well ahead of the registers. Afterwards each memory gets a
 leaf buffer of its own, driven from the net that drives the register

@@ -24,44 +24,43 @@ three cases, each after a reset of both domains for 40 core cycles:
 
 ## Surviving mutants
 
-The sign-off tool's function checks on the three-lane RTL (`1f38146`,
-unchanged at `71b3b5f`) pass, and six drawn mutants survive, because the
-tool judges them only with the sign-off bench and its own equivalence
-check, which does not settle them. None was removed by changing the
-design or the draw. Each is seen by a test or a proof of our own. The
-draw numbers are the tool's for that run, and they moved with the RTL
-against run 16's draw of release 1.2.
+The sign-off tool's function checks on the RTL of `41de514` pass, and
+six drawn mutants survive, because the tool judges them only with the
+sign-off bench and its own equivalence check, which does not settle
+them. None was removed by changing the design or the draw. Each is seen
+by a test or a proof of our own. The draw numbers are the tool's for
+that run, and they move with the RTL.
 
-The run was `signoff run signoff/cnb.toml --only
-design,bench,coverage,mutants` (signoff 1.6d) on an export of `71b3b5f`
-whose pending list left out the `cnb:lock` row. With that row the tool
-stops before any check (`the lock can't be left open`), and the lock
-itself fails on the 11 regenerated `regs.hex` files until it is renewed.
+The run was `make signoff-function` (`signoff run signoff/cnb.toml
+--only lock,design,bench,coverage,mutants`, signoff 1.6d).
 
 | Check | Result |
 |---|---|
+| lock | 3 of 3 items |
 | design | 14 of 14 items |
-| bench | 11 runs pass, projection 192 cycles a beam, iteration 6,887 |
-| coverage | lines 99.4% (1,095 of 1,102), branches 98.4% (443 of 450) |
-| mutants | 26 of 30 caught (86.7%, bar 85%), control 18 of 20 (90%, bar 70%), four proved equivalent and replaced |
+| bench | 12 runs pass, projection 192 cycles a beam, iteration 6,887 |
+| coverage | lines 99.4% (1,135 of 1,142), branches 98.3% (462 of 470) |
+| mutants | 26 of 30 caught (86.7%, bar 85%), control 18 of 20 (90%, bar 70%), three proved equivalent, one set aside by the tool's rule and redrawn |
+
+Draw 15 (bit 11 of the coefficient's real part stuck at 0 where the
+coefficient's lead is taken) is caught only by the leak grade case of
+the `residual` run.
 
 | Draw | Mutant | Seen by | Make target |
 |---|---|---|---|
 | 7 | `cnb_rsqrt.sv:193`, bit 3 of `in_c` of the first adder of tree level 2 inverted | normalizer unit bench `tb_rsqrt` in `tests/unit/run_arith.sh` | `make unit` |
 | 13 | `cnb_op_pipeline.sv:183`, the basis `y` term of the basis former's load stuck at 1 | former gate check of the clock gate test (its `basis_group_any_operation` fault plants the same change) | `make clock-gate` |
 | 14 | `cnb_cov_store.sv:37`, `read_bank == i` stuck at 1 for bank 1 | macro enable check of the clock gate test `tests/clock_gate/run_clock_gate.sh` | `make clock-gate` |
-| 22 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
+| 23 | `cnb_coef_round.sv:76`, bit 2 of the `norm_lead` register's input inverted | SymbiYosys proofs `tests/formal/run_norm_lead_proof.sh` | `make formal` |
 | 95 | `cnb_op_pipeline.sv:272`, the R Q term of `write_due_next` stuck at 0 | SymbiYosys proof `tests/formal/run_rq_write_proof.sh` | `make formal` |
 | 101 | `cnb.sv:203`, sequencer busy stuck at 1 in the lane clock enable | clock gate test (its `lane_enable_busy` fault plants the same change) | `make clock-gate` |
 
-Mutants 22 and 95 change no result. Of the other four, 7 shows at the
-normalizer's output and 13, 14 and 101 only in power. Release 1.2's
-survivors 96 (beat counter reset) and 106 (scale pass accept) were not
-drawn. Their proofs, and the covariance capture proof of release 1.1, do
-not build on the three-lane RTL: the sequencer counts groups and has no
-`beat` register any more, and its ports changed. They stay in
-`make formal` as failures until they are written again for the groups
-(see "Proofs and controls").
+Mutants 23 and 95 change no result. Of the other four, 7 shows at the
+normalizer's output and 13, 14 and 101 only in power. The beat counter
+reset and scale pass proofs of release 1.2, and the covariance capture
+proof of release 1.1, were written again for the three-lane sequencer
+and pass with their controls (`tests/formal/README.md`, "Three-lane
+port").
 
 All three targets are part of `make test`. On the three-lane RTL we
 measured `make clock-gate` at 305 s, `make unit` at 117 s, the norm lead
