@@ -222,7 +222,7 @@ whose ``tlast`` is missing loses only that frame. Beats of a dropped
 frame may have been written into the memories already. A dropped
 covariance frame leaves the stored matrix undefined until the next
 good frame, and starts no iteration. A dropped weight frame leaves its
-buffer free.
+buffer free, and the next frame goes into that buffer.
 
 Output frames keep the order of their weight frames, one output frame
 for each good weight frame.
@@ -247,11 +247,19 @@ Rules:
 2. After a good covariance frame's last beat is accepted,
    ``cov_tready`` is low until the last iteration of the job on that
    matrix has made its last covariance read. A waiting iteration job
-   therefore always finds its own matrix.
+   therefore always finds its own matrix. Otherwise ``cov_tready`` is
+   high.
 3. The weight stream fills the two weight buffers in turn. A buffer
-   is free again when its projection job ends. ``wgt_tready`` is low
-   while the buffer that the next frame goes into is full. Loads into a
-   buffer or into the covariance memory go on while a job runs.
+   is free again when its projection job ends. A projection job ends
+   when its last operation has left the pipeline. Its last beat has
+   then entered the output FIFO, so with ``out_tready`` low up to four
+   of its beats may still wait. Two ``core_clk`` edges later the buffer
+   is free and ``PROJECTION_JOBS`` counts the job, and ``IRQ_STATUS``
+   bit 1 is set when the status copy next takes that count.
+   ``wgt_tready`` is low
+   while the buffer that the next frame goes into is full. Otherwise
+   ``wgt_tready`` is high. Loads into a buffer or into the covariance
+   memory go on while a job runs.
 4. The configuration (``DIMS``, ``ITERATIONS``, ``RQ_SHIFT`` and
    ``RESIDUAL_MIN``) is sampled when a job starts. A register write or a
    ring reset while a job runs takes effect at the next job.
@@ -332,8 +340,10 @@ Registers
      - ``RESIDUAL_MIN``
      - RW
      - 0x0000_0026
-     - [5:0] least sum of the leading-one positions of a vector's squared
-       norms before and after orthogonalization for it to be valid; other
+     - [5:0] least sum of the residual test's bound and the leading-one
+       position of the residual's squared norm for a vector to be valid
+       (specification, "Iteration"). The sum cannot exceed 59, so values
+       from 60 leave every vector after the first valid one weak. Other
        bits read 0
    * - 0x03
      - ``IRQ_ENABLE``
@@ -351,8 +361,10 @@ Registers
      - RO
      - 0x0000_0000
      - [3:0] valid mask of the installed basis, [7:4] vectors found zero in
-       the last iteration, [11:8] vectors found weak in the last iteration,
-       [12] a job is running
+       the last completed iteration, [11:8] vectors found weak in the last
+       completed iteration, [12] a job is running. Bits 11:4 are loaded
+       at the end of every iteration, so during a job of several
+       iterations they sit beside the previous job's mask
    * - 0x06
      - ``ITERATION_JOBS``
      - RO
@@ -379,25 +391,41 @@ Registers
      - 0
      - [15:0] coefficients that saturated, wrapping
 
-The reset value of ``CONFIG`` gives ``DIMS`` = 4, ``ITERATIONS`` = 1
-and ``RQ_SHIFT`` = 21.
+Bits that no field names read 0, and writes to them are ignored. The
+reset value of ``CONFIG`` gives ``DIMS`` = 4, ``ITERATIONS`` = 1 and
+``RQ_SHIFT`` = 21.
 
 Status reaches the ring side as a copy. The core side sends a
 snapshot of all status fields through a request and acknowledge
-handshake, again and again. A read returns the latest copy, which is
-at most 9 ``ring_clk`` cycles older than the core's value. The
-copy is refreshed every 6 ``ring_clk`` cycles, and a snapshot is about
-3 cycles old when the ring side captures it. An ``IRQ_STATUS`` bit is set when the copy of
-its counter changes (bits 0, 1, 3) or when either frame error counter
-changes (bit 2). A write of 1 clears a bit. When a set and a clear
-meet on one edge, the set wins. ``ring_out_irq`` is the OR of the
-enabled status bits, from a flip-flop.
+handshake, again and again. A read returns the latest copy, a value
+that the core held within the 9 ``ring_clk`` cycles before the edge on
+which the read is answered. The copy is refreshed every 6 ``ring_clk``
+cycles, and a snapshot is about 3 cycles old when the ring side
+captures it. After a ring reset the first refresh reaches the copy on
+edge ``Q+4`` (see "Resets"), so reads sampled on edges ``Q+2`` and
+``Q+3`` return 0 in ``STATUS`` and the counters, whatever the core
+holds.
+
+An ``IRQ_STATUS`` bit is set when the copy of its counter changes
+(bits 0, 1, 3) or when either frame error counter changes (bit 2). A
+reset that clears the copy, and the first refresh after either reset,
+set no bit, so a counter change that the copy has not received when a
+reset begins, or that comes before that refresh, sets none. A write of
+1 clears a bit. When a set and a clear meet on one edge, the set wins.
+``ring_out_irq`` is the OR of the enabled status bits, from a
+flip-flop.
 
 Configuration reaches the core by the same kind of handshake. After
 a write to ``CONFIG`` or ``RESIDUAL_MIN``, the whole configuration is
 sent to the core once more. The core holds the last value that it
 received, and a job samples that value when it starts (rule 4 of
-"Jobs").
+"Jobs"). At the specified clocks, a job that starts more than 9
+``ring_clk`` cycles after the edge on which the write is answered uses
+the new value, and one that starts earlier may use either. The bound
+comes from a write that meets a transfer in flight, which waits for
+that transfer's acknowledge to rise and fall, about 8.5 ``ring_clk``
+cycles in all. After a ring reset the reset values follow the same
+bound, counted from edge ``Q+1``.
 
 Resets
 ------
