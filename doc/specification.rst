@@ -162,9 +162,13 @@ when its parts round the same way, so the margin over their sum can be
 far smaller in a worst case. The valid vectors keep a skew grade of at
 least ``RESIDUAL_MIN - 30``, which at the reset value puts a vector's
 component along the earlier valid vectors at about 4% of its power
-(``|q_i^H q_j|`` about 0.2). The model's sweeps of covariances of
-integer rank 1 to 3 at ``RQ_SHIFT`` 12 to 24 find no valid vector
-outside the aggressors' span (model self-test).
+(``|q_i^H q_j|`` about 0.2). In the model's sweep of 26,564 jobs on
+covariances of integer rank 1 to 3 at ``RQ_SHIFT`` 12 to 24, no job has
+more valid vectors than the rank, pairs of valid vectors overlap by at
+most 0.053, and at most 5.8% of a valid vector's power lies outside the
+aggressors' span (model self-test, whose bars are 0.1 and 25%). Where
+two errors just under the test's margin add in amplitude, that share
+can reach about 17%.
 
 A zero vector is restarted with a fresh pattern at the next iteration,
 so a quiet covariance never leaves the basis stuck.

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cnb_model import (  # noqa: E402
     LANES, WORD_ELEMENTS, ID_VALUE, grouped_dot, _dot, SEED_TABLE, CnbCore, CnbSystem, StreamFramer,
-    decode_config, pack_matrix,
+    LFSR_SEED, decode_config, pack_matrix, restart_pattern,
     pack_subband, pack_vector, register_reset_values, round_half_up, rsqrt, saturate16,
     split_frames, unpack_matrix, unpack_subband, unpack_vector,
 )
@@ -582,6 +582,287 @@ def test_rank_one_plane_cases():
         if leading:
             assert all(out[:3] == leading for out in outputs[4]), (k, outputs[4][0][:3])
         assert outputs[4] == outputs[1], k
+
+
+# INTEGER-RANK COVARIANCES
+
+SWEEP_KINDS = ("rand", "plane", "near", "real", "shaped", "late")
+SWEEP_SHIFTS = range(12, 25)
+SWEEP_SEEDS = 32
+
+# A valid vector may carry each error that the residual test weighs at up to 11 * 2^-8
+# (4.3%) of its power at RESIDUAL_MIN 38. The R Q rounding and the leak of an earlier
+# vector can add in amplitude, which gives about 17% for two. A vector built on error
+# alone has nearly all of its power outside the span.
+OUTSIDE_LIMIT = 0.25
+OVERLAP_LIMIT = 0.1
+
+# One rounding of 64 complex elements is about 11 squared LSBs. A projection output holds
+# its own rounding and those of up to four basis vectors, so even an exact basis leaves
+# about 64 squared LSBs.
+ROUNDING_FLOOR = 64
+
+
+def restart_columns():
+    state = LFSR_SEED
+    columns = []
+    for _ in range(4):
+        real, _, state = restart_pattern(state)
+        columns.append(np.array(real) / FULL_SCALE)
+    return np.array(columns).T
+
+
+def sweep_seed(rank, kind, number):
+    if kind == "shaped":
+        return 70000 + 1000 * rank + number
+    if kind == "late":
+        return 100000 + 10000 * rank + number
+    return 1000 * rank + 100 * SWEEP_KINDS.index(kind) + number
+
+
+def aggressor_directions(rank, kind, seed):
+    # The order of the generator calls fixes the covariance of each seed.
+    rng = np.random.default_rng(seed)
+    if kind in ("shaped", "late"):
+        return shaped_directions(rng, rank, kind)
+
+    if kind == "rand":
+        directions = [np.exp(2j * np.pi * rng.random(64)) for _ in range(rank)]
+    elif kind == "plane":
+        bins = rng.choice(64, rank, replace=False)
+        directions = [plane_wave(k) for k in bins]
+    elif kind == "near":
+        base = np.exp(2j * np.pi * rng.random(64))
+        directions = [base]
+        for _ in range(rank - 1):
+            spread = 10 ** rng.uniform(-2.5, -0.5)
+            directions.append(base * np.exp(2j * np.pi * spread * rng.standard_normal(64)))
+    else:
+        directions = [rng.choice([-1.0, 1.0], 64) + 0j for _ in range(rank)]
+
+    powers = [1.0] + list(10 ** rng.uniform(-4, 0, rank - 1))
+    total = 2 ** rng.uniform(4, 14.9)
+    return directions, [np.sqrt(p * total / sum(powers)) for p in powers]
+
+
+def shaped_directions(rng, rank, kind):
+    # Each direction keeps a chosen share of its component along each restart pattern, so
+    # that a slot's start vector excites the aggressors weakly or strongly. For "late",
+    # slot 0 sees them weakly and the later slots strongly.
+    patterns, _ = np.linalg.qr(restart_columns())
+    directions = []
+    for _ in range(rank):
+        direction = rng.standard_normal(64) + 1j * rng.standard_normal(64)
+        coordinates = patterns.conj().T @ direction
+        if kind == "shaped":
+            keep = 10 ** rng.uniform(-3, 0, 4)
+        else:
+            keep = np.concatenate([10 ** rng.uniform(-3, -1.5, 1), 10 ** rng.uniform(-1, 0, 3)])
+        direction = direction - patterns @ (coordinates * (1 - keep))
+        directions.append(direction / np.abs(direction).max())
+
+    low, total_low = (-3, 6) if kind == "shaped" else (-1.5, 8)
+    ratios = [1.0] + list(10 ** rng.uniform(low, 0, rank - 1))
+    total = 2 ** rng.uniform(total_low, 14.9)
+    return directions, [np.sqrt(q * total / sum(ratios)) for q in ratios]
+
+
+def integer_rank_matrix(directions, amplitudes):
+    # R is the sum of a a^H over Gaussian-integer vectors a, so its rank is exact.
+    vectors = [np.round(a * d.real) + 1j * np.round(a * d.imag) for a, d in zip(amplitudes, directions)]
+    covariance = sum(np.outer(v, v.conj()) for v in vectors)
+    if max(np.abs(covariance.real).max(), np.abs(covariance.imag).max()) > SYMMETRIC_SCALE:
+        return None, vectors
+    matrix = [[(int(z.real), int(z.imag)) for z in row] for row in covariance]
+    return matrix, vectors
+
+
+def signal_span(vectors):
+    columns = np.array(vectors).T
+    rank = np.linalg.matrix_rank(columns)
+    left, _, _ = np.linalg.svd(columns, full_matrices=False)
+    return left[:, :rank]
+
+
+def outside_power(q, span):
+    outside = q - span @ (span.conj().T @ q)
+    return float(np.linalg.norm(outside) ** 2 / np.linalg.norm(q) ** 2)
+
+
+def pair_overlap(basis):
+    return max((abs(np.vdot(basis[i], basis[j])) for j in range(len(basis)) for i in range(j)),
+               default=0.0)
+
+
+def half_scale_beam(vector):
+    vector = vector / np.linalg.norm(vector) * 0.5 * FULL_SCALE
+    return [(int(round(z.real)), int(round(z.imag))) for z in vector]
+
+
+def vector_power(vector):
+    return sum(i * i + q * q for i, q in vector)
+
+
+def review_case(rank, kind, seed, shift):
+    directions, amplitudes = aggressor_directions(rank, kind, seed)
+    matrix, vectors = integer_rank_matrix(directions, amplitudes)
+    assert matrix is not None
+    beams = ([half_scale_beam(v) for v in vectors] * 16)[:16]
+
+    results = {}
+    for dims in (4, rank):
+        core = CnbCore()
+        core.set_config(dims, 1, shift, 38)
+        job = core.begin_iteration_job(matrix)
+        job.finish()
+        assert not job.rq_saturated, dims
+        slots = core.basis(core.projection_half)
+        valid = [slots[k] for k in range(4) if core.valid_mask >> k & 1]
+        results[dims] = (core.valid_mask, valid, core.projection_job(beams))
+    return [round(float(a), 2) for a in amplitudes], signal_span(vectors), beams, results
+
+
+def check_aggressor_left(rank, beams, results):
+    left = []
+    for k in range(rank):
+        wide = vector_power(results[4][2][k])
+        narrow = vector_power(results[rank][2][k])
+        left.append((wide / vector_power(beams[k]), narrow / vector_power(beams[k])))
+        assert wide <= 2 * narrow + ROUNDING_FLOOR, (
+            "aggressor %d: %d squared LSBs left at DIMS 4, %d at DIMS %d" % (k, wide, narrow, rank))
+    return " ".join("%.2e/%.2e" % pair for pair in left)
+
+
+def test_review_gain_error():
+    # Two real aggressors, the second 29 dB down. A valid slot 3 here stands on q0's gain error.
+    amplitudes, span, beams, results = review_case(2, "real", 2328, 13)
+    assert amplitudes == [65.46, 2.22], amplitudes
+    assert span.shape[1] == 2
+    mask, valid, outputs = results[4]
+    assert results[2][0] == 0x1, hex(results[2][0])
+
+    if mask == results[2][0]:
+        assert valid == results[2][1]
+        assert outputs == results[2][2]
+    else:
+        basis = [to_complex(q) for q in valid]
+        assert max(outside_power(q, span) for q in basis) < OUTSIDE_LIMIT, hex(mask)
+        assert pair_overlap(basis) < OVERLAP_LIMIT, (hex(mask), pair_overlap(basis))
+
+    left = check_aggressor_left(2, beams, results)
+    print("     gain error case: mask 0x%x at DIMS 4, 0x%x at DIMS 2, aggressor power left %s"
+          % (mask, results[2][0], left))
+
+
+def test_review_inherited_leak():
+    # Slot 0 barely excites the aggressors. A valid slot 3 here stands on q0's span error alone.
+    amplitudes, span, beams, results = review_case(2, "late", 121314, 14)
+    assert amplitudes == [157.04, 64.32], amplitudes
+    assert span.shape[1] == 2
+    mask, valid, _ = results[4]
+    assert bin(mask).count("1") <= 2, hex(mask)
+
+    basis = [to_complex(q) for q in valid]
+    outside = [outside_power(q, span) for q in basis]
+    assert max(outside) < OUTSIDE_LIMIT, (hex(mask), outside)
+    assert pair_overlap(basis) < OVERLAP_LIMIT, (hex(mask), pair_overlap(basis))
+
+    left = check_aggressor_left(2, beams, results)
+    print("     inherited leak case: mask 0x%x at DIMS 4, 0x%x at DIMS 2, worst outside power %.4f,"
+          " aggressor power left %s" % (mask, results[2][0], max(outside), left))
+
+
+def core_state(core):
+    return (core.valid_mask, core.zero_flags, core.weak_flags, core.projection_half,
+            core.basis(0), core.basis(1))
+
+
+def integer_rank_case(case):
+    rank, kind, seed = case
+    directions, amplitudes = aggressor_directions(rank, kind, seed)
+    matrix, vectors = integer_rank_matrix(directions, amplitudes)
+    if matrix is None:
+        return None
+    span = signal_span(vectors)
+
+    # Four jobs of one iteration leave the state of one job of four iterations. One shift
+    # per covariance checks that against a single job.
+    checked_shift = SWEEP_SHIFTS[seed % len(SWEEP_SHIFTS)]
+    rows = []
+    chain_matches = None
+    for shift in SWEEP_SHIFTS:
+        core = CnbCore()
+        core.set_config(4, 1, shift, 38)
+        for iterations in range(1, 5):
+            job = core.begin_iteration_job(matrix)
+            job.finish()
+            if job.rq_saturated:
+                break
+            basis = installed_basis(core)
+            outside = max((outside_power(q, span) for q in basis), default=0.0)
+            rows.append((shift, iterations, core.valid_mask, outside, pair_overlap(basis)))
+        else:
+            if shift == checked_shift:
+                single = CnbCore()
+                single.set_config(4, 4, shift, 38)
+                single.iteration_job(matrix)
+                chain_matches = core_state(single) == core_state(core)
+    return span.shape[1], rows, chain_matches
+
+
+def test_integer_rank_sweep():
+    cases = [(rank, kind, sweep_seed(rank, kind, number))
+             for rank in (1, 2, 3) for kind in SWEEP_KINDS for number in range(SWEEP_SEEDS)]
+    with ProcessPoolExecutor(4) as pool:
+        results = list(pool.map(integer_rank_case, cases, chunksize=4, timeout=600))
+
+    jobs_per_shift = 4 * len(cases)
+    kept = {shift: 0 for shift in SWEEP_SHIFTS}
+    masks = {}
+    failures = {"valid count": [], "outside": [], "overlap": [], "chained jobs": []}
+    failed_jobs = chains_checked = 0
+    worst_outside = worst_overlap = 0.0
+    for case, result in zip(cases, results):
+        if result is None:
+            continue
+        rank, rows, chain_matches = result
+        chains_checked += chain_matches is not None
+        if chain_matches is False:
+            failures["chained jobs"].append("%s %s seed %d" % (rank, case[1], case[2]))
+        for shift, iterations, mask, outside, overlap in rows:
+            kept[shift] += 1
+            masks[mask] = masks.get(mask, 0) + 1
+            worst_outside = max(worst_outside, outside)
+            worst_overlap = max(worst_overlap, overlap)
+            label = "rank %d %s seed %d RQ_SHIFT %d ITERATIONS %d mask 0x%x" % (
+                rank, case[1], case[2], shift, iterations, mask)
+            problems = []
+            if bin(mask).count("1") > rank:
+                problems.append(("valid count", label))
+            if outside >= OUTSIDE_LIMIT:
+                problems.append(("outside", "%s: outside power %.3f" % (label, outside)))
+            if overlap >= OVERLAP_LIMIT:
+                problems.append(("overlap", "%s: overlap %.3f" % (label, overlap)))
+            for kind, text in problems:
+                failures[kind].append(text)
+            failed_jobs += bool(problems)
+
+    run = sum(kept.values())
+    print("     integer-rank sweep: %d jobs run, %d skipped for R Q saturation or range, worst pair"
+          " overlap %.4f, worst outside power %.4f, masks %s, run per RQ_SHIFT %s, %d chains checked"
+          % (run, jobs_per_shift * len(SWEEP_SHIFTS) - run, worst_overlap, worst_outside,
+             " ".join("0x%x:%d" % item for item in sorted(masks.items())),
+             " ".join("%d:%d" % item for item in kept.items()), chains_checked))
+
+    for shift in SWEEP_SHIFTS:
+        if shift >= 16:
+            assert kept[shift] >= 0.75 * jobs_per_shift, (shift, kept[shift], jobs_per_shift)
+    assert chains_checked >= 0.75 * len(cases), (chains_checked, len(cases))
+
+    summary = ", ".join("%s %d" % (kind, len(texts)) for kind, texts in failures.items())
+    examples = [text for texts in failures.values() for text in texts[:3]]
+    assert failed_jobs == 0 and not failures["chained jobs"], "%d of %d jobs failed (%s)\n    %s" % (
+        failed_jobs, run, summary, "\n    ".join(examples))
 
 
 # RUNNER
