@@ -173,6 +173,8 @@ module cnb #(
   logic         norm_valid;
   logic [31:0]  coef_value;
   logic         coef_saturated;
+  logic [14:0]  coef_magnitude;
+  logic [3:0]   coef_lead;
   logic [5:0]   norm_lead;
   logic         scale_valid;
   logic [15:0]  scale_mantissa;
@@ -518,8 +520,6 @@ module cnb #(
 
   // COEFFICIENT ROUNDING
   // Leading one of the OR of the coefficient's magnitudes, a negative part taken as -x - 1.
-  logic [14:0]  coef_magnitude;
-  logic [3:0]   coef_lead;
   assign coef_magnitude = (coef_value[14:0] ^ {15{coef_value[15]}}) | (coef_value[30:16] ^ {15{coef_value[31]}});
 
   always_comb begin
