@@ -233,19 +233,19 @@ signoff-views: views
 
 # CONTINUOUS INTEGRATION
 
-# The RTL checks and the flow to global placement share nothing, so they run side by side,
-# four threads each. Each side's output goes to its own log, printed when both have ended.
-.PHONY: ci ci-rtl ci-layout
+# The tests, the function checks of the sign-off tool and the flow to global placement share
+# nothing, so the three run side by side. Each one's output goes to its own log, printed when all
+# have ended.
+.PHONY: ci ci-layout
 ci: cases
 	mkdir -p build
-	$(MAKE) --no-print-directory ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory test > build/ci-test.log 2>&1 & tests=$$!; \
+	$(MAKE) --no-print-directory signoff-function > build/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory ci-layout > build/ci-layout.log 2>&1; layout=$$?; \
-	wait $$rtl; rtl_status=$$?; \
-	cat build/ci-rtl.log build/ci-layout.log; \
-	echo "RTL checks exit $$rtl_status, layout checks exit $$layout"; \
-	test $$rtl_status -eq 0 && test $$layout -eq 0
-
-ci-rtl: test signoff-function
+	wait $$tests; tests_status=$$?; wait $$function; function_status=$$?; \
+	cat build/ci-test.log build/ci-function.log build/ci-layout.log; \
+	echo "tests exit $$tests_status, function checks exit $$function_status, layout checks exit $$layout"; \
+	test $$tests_status -eq 0 && test $$function_status -eq 0 && test $$layout -eq 0
 
 ci-layout: check-place signoff-early floorplan-targets scan-flush
 
