@@ -59,11 +59,13 @@ if {$changed_cells == 0} {
 }
 
 # ROUTING
-# Every signal net is routed again from its global route guides. Routing only the changed
-# nets among the kept wires stalled at hundreds of spacing violations beside the new cells.
+# Every signal net but the clock nets is routed again from its global route guides. Routing
+# only the changed nets among the kept wires stalled at hundreds of spacing violations beside
+# the new cells. Hold repair changes no clock net, and clock nets routed again from the guides
+# came out with up to 74 ps of slew at SS on leaf pins that the tree's own routing gave 17 ps.
 global_route -end_incremental
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
