@@ -394,8 +394,9 @@ the same view. No arc may be more than 5 ps optimistic, and none may
 be 20 ps or more pessimistic. In run 17 views the 4,264 arcs of both
 modes and corners lay within 0.03 ps of optimism and 1.39 ps of
 pessimism, the most on ``ring_in_node[2]`` setup at SS. The check
-writes its summary to ``runs/excerpts/views_arcs.txt`` and lists every
-arc in ``build/views-check/views_arcs_ports.txt``. ``scan_en`` and
+writes its summary to ``runs/excerpts/views_arcs.txt`` (now run 23's,
+of release 1.3; run 17's stands at ``v1.2``) and lists every arc in
+``build/views-check/views_arcs_ports.txt``. ``scan_en`` and
 ``scan_mode`` are held by case analysis in both modes and have no
 arcs.
 

@@ -1210,8 +1210,8 @@ The tree builder uses LVT buffers (BUFx4, BUFx8 and BUFx12), with its
 wires estimated on M5. Its repair of the clock nets runs with SLVT
 allowed, like every repair after placement, and buffers the net from
 the ``core_clk`` pin to the tree's root with two SLVT buffers (BUFx12f
-and BUFx6f in runs 17 and 21). The memories' clock pins are taken off ``core_clk`` before the tree
-is built, since the tree builder would give them a branch of their own,
+and BUFx6f in runs 17 and 23). The memories' clock pins are taken off
+``core_clk`` before the tree is built, since the tree builder would give them a branch of their own,
 clocked well ahead of the registers. Afterwards each memory gets a
 leaf buffer of its own, driven from the net that drives the register
 leaf nearest to its pin, and the buffer is placed beside the pin. The

@@ -204,3 +204,33 @@ Runs
      - 0
      - 8,563
      - ``r19_chain_ends.rst``
+   * - 21
+     - ``a048190`` with the RTL of ``e3130fc`` to ``509c9b0`` and the scan order of ``f8d878a``
+     - Trial of the new residual test, stopped in detailed routing when the rule changed again; found Yosys dropping the grade writes and a hold buffer ahead of a scan input's buffer
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - ``r21_residual_test.rst``
+   * - 22
+     - ``41de514`` (``9b19e81``)
+     - Stopped in detailed routing when ``cnb.sv`` changed for Icarus
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - ``r21_residual_test.rst``
+   * - 23
+     - ``5922079``
+     - Clean checkout to the ECO layout, whole sign-off run and own checks (FAIL: clocks, clock pin slew 67.2 ps at TT after the ECO's reroute of the clock nets)
+     - +23.2 (sign-off, SS)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0
+     - 8,719
+     - ``r21_residual_test.rst``
