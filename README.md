@@ -5,309 +5,192 @@ Gulbene-CNB is the cross-link interference nulling beamformer of a
 (1.0625 GHz) on `core_clk`. It tracks up to four aggressor directions
 of a 64x64 complex covariance by orthogonal iteration and Gram-Schmidt,
 and projects each receive beam weight vector into the null space of
-that subspace. Three complex multiply-accumulate lanes (four in
-release 1.2), a 40-bit
+that subspace. Three complex multiply-accumulate lanes, a 40-bit
 accumulator, a seed-table normalizer and a sequencer work on seven
 256x128 SRAMs, behind two AXI4-Stream inputs, one AXI4-Stream output
 and a register ring on `ring_clk`.
 
-![Floorplan of the release 1.2 ECO layout (run 16): the seven SRAMs in a row on the north edge, the four lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan.png)
+![Floorplan of run 23's ECO layout (release 1.3): the seven SRAMs in a row on the north edge, the three lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan_r23.png)
 
-**Release 1.2 is signed off.** Release 1.2 is commit `96778f4` (tag
-`v1.2`): run 17, a clean checkout of that commit built from an empty
-`build/` with `make signoff SIGNOFF_ARGS=--release`, gave
-`SIGNOFF PASS cnb: 31 passed; not applicable: antenna, rebuilt, levels`
-with the release bars, and every own check passed on its layout:
-floorplan and scan targets, scan flush of all 17 chains, four-state
-reset, accumulator report, turnaround monitor, clock gate test, crossing
-reset tests, and the views with views-check (4,264 port arcs of both
-modes and corners, every planted fault refused,
-`runs/excerpts/views_arcs.txt`). Run 17's sign-off figures equal run
-16's in every entry of the report, so the figures below, named run 16,
-are also run 17's (`runs/r17_release.rst`). It takes the same function,
-clock, constraints and floorplan structure to fewer cells and less
-power: 67,840 synthesized cells against 85,576, on a smaller outline.
+The picture is drawn by `make floorplan-image` from run 23's ECO
+layout.
 
-Release 1.2's hand-off notes and records stand at commit `7b1cf91`:
-the integration notes give run 17's figures (pins, power and IR drop,
-hold margins at the ports, reference registers, clock tree paths and
-alignment terms of the models), `runs/excerpts/timing_paths.txt` and
-`runs/excerpts/clock_tree.txt` are run 17's, and the turnaround is
-restated by the corrected count (8 cycles for projection and 9 for
-Gram-Schmidt coefficients, counted from the first read of the formed
-vector's last word).
+## Status
+
+**Release 1.3 is not signed off yet.** Run 23, a clean checkout of
+`5922079` built from an empty `build/` with `make signoff
+SIGNOFF_ARGS="--record -j 4"`, gave `SIGNOFF FAIL cnb: 29 passed;
+failed: clocks; not applicable: antenna, rebuilt, levels, record`. The
+one failure is clock pin slew: 67.2 ps at TT on five leaf pins of
+`g_lane[1]`'s operand clock, against 60 ps. The hold ECO had routed the
+clock nets again from their guides, and on the routed layout before it
+the same pin read 17.3 ps at SS. Since `bd7a868` the ECO keeps the
+clock nets' wires. Run 24, that ECO on run 23's routed layout,
+had routed to 1,086 violations after its third pass when this README
+was written, and its sign-off checks of clocks, slack and frozen had
+not run. A whole sign-off run of `bd7a868` or later has not been
+made.
+Release 1.2 stays the signed-off release.
+
+The commits after `5922079` change no flow input but `flow/eco.tcl`
+(`bd7a868`): they change CI's Makefile target, the documents and the
+records.
 
 Released and buildable from their own commits:
-- Release 1.2, tag `v1.2`, commit `96778f4`: signed off by run 17,
-  `SIGNOFF PASS` with `--release`.
-- Release 1.1, tag `v1.1`, commit `26fe1d7`: signed off by run 09 (a
-  clean checkout of `187868d`, views from `fc773c6`), `SIGNOFF PASS`.
+- Release 1.2 (four lanes), tag `v1.2`, commit `96778f4`: signed off by
+  run 17, `SIGNOFF PASS` with `--release`. Its figures, hand-off views
+  and integration notes are in that commit's README and
+  `doc/integration.rst`.
+- Release 1.1, tag `v1.1`, commit `26fe1d7`: signed off by run 09.
 - Release 1.0, tag `v1.0`, commit `1b57841`: signed off by run 08.
 
-Changes in 1.2, decided from the census of release 1.1 (run 10) and
-from the tree of the first full pass (run 13):
-- Register groups that load under an enable are clocked through a gate
-  of their own instead of a hold multiplexer on every bit (58 gates
-  against 6; specification, "Clock gating"). No register has two gates
-  in series: each unit's own gate clocks only the registers that load
-  on every enabled edge, and the unit enable is ANDed into each group
-  gate's load term (`8bebd47`). The crossing registers, the output
-  FIFO's head and its control stay on multiplexers.
-- The output FIFO has 4 entries instead of 16, derived from the credit
-  round trip, with one parameter for its depth and credits.
-- The normalizer makes both Newton products on one multiplier.
-- Eight units with setup slack are mapped by ABC's area mapper (run 12).
-- The outline is derived again at 54% from the freeze synthesis: die
-  217.026 x 169.320 um against 229.446 x 177.960 um.
-- Clock tree: branch buffers are legalized where the tree puts them,
-  the scan chains are reordered leaf by leaf after the tree, and each
-  memory's leaf buffer sits beside its clock pin (run 16). Slew is
-  repaired with a 20% margin.
-- Every flow stage is redone by the content of the committed files it
-  reads, not their dates (run 14).
-- Own checks added: the clock gate test over all 58 gates and the
-  memory enables, crossing reset tests of the status and configuration
-  transfers (`make crossing-reset`), a proof for the norm lead register,
-  a planted normalizer tree fault in the unit benches, and the clock
-  tree census (`make clock-census`).
-- Weighed and not taken: a placement region for each lane (run 11 at
-  placement, run 15 at the clock tree, where it lowered latency, skew,
-  clock pin slew and hold buffers for 5.5% more wire; not routed yet),
-  resolving the multiplier's carry-save rows before the stage register
-  (70.9 ps of slack there in 1.1), and power recovery after routing
-  (standard cell leakage is 0.09 mW of 78.1 mW at TT).
+## Release 1.3
+
+Release 1.3 is the three-lane derivative of release 1.2 on its own,
+smaller outline, with a Gram-Schmidt residual test that bounds every
+rounding error in the residual.
+
+- Lanes. `LANES` is 3, the count in the accepted range (3 to 6) that
+  comes nearest the requirements' estimate of about 50,000 placed
+  cells. Lane l of group g takes element 3g + l (22 groups). The
+  specification gives the beat and word formers, the last word's
+  bypass, the schedules, the gates and the resets at three lanes.
+- Residual test. A vector is valid only when its residual stands clear
+  of the rounding of R Q, the roundings at the normalized scale, and
+  each earlier valid vector's span error, gain error and skew, kept as
+  grades per slot (specification, "Iteration", step 3f; design review
+  rows N3 to N5). A rank-one covariance leaves one valid vector at any
+  `RQ_SHIFT`, where the rule of the freeze let rounding noise become
+  valid vectors.
+- Outline fixed at the freeze from the synthesis of `1f38146` at 54%:
+  die 215.514 x 165.000 um (35,559.8 um2), core 213.354 x 162.840 um
+  (1.31:1). Later netlists are placed on it by `flow/floorplan.py`.
+- Scan. Each chain starts and ends on the clock leaves nearest the mean
+  arrival, behind its scan input's buffers.
+- Hold ECO. After the hold buffers are placed, every signal net is
+  routed again from its guides (`flow/eco.tcl`). The ECO of runs 18 and
+  19, which rerouted only the changed nets and their neighbours and
+  stalled, is `flow/eco.tcl` at `a048190`; no later layout needs it.
 
 ## Targets and results
 
-Release 1.2's figures come from run 16: the whole sign-off run of a
-clean checkout of `8587568` on its ECO layout (ECO by `flow/eco.tcl` of
-`53371b0`), the bench run `workload` inside it, and the own checks run
-on the same layout. Release 1.1's come from run 09 and stand as 1.1's.
-Records are in `runs/`.
+Release 1.3's figures come from run 23: a clean checkout of `5922079`
+built from an empty `build/` with `make signoff SIGNOFF_ARGS="--record
+-j 4"` (the flow, the hold ECO, the whole sign-off run and the own
+checks), and the bench run `workload` inside it. Release 1.2's come
+from run 16 (equal to run 17's, its release run). Records are in
+`runs/`.
 
-| Target | Required | 1.2, run 16 | 1.1, run 09 | Source | 1.2 status |
+| Target | Required | 1.3, run 23 | 1.2, run 16 | Source | 1.3 status |
 |---|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +11.1 ps (`out_tready` into the FIFO head) | +24.9 ps | sign-off `slack` | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF), +21.4 ps (SS) | +10.1 ps (FF), +19.8 ps (SS) | sign-off `slack` | met |
-| shift mode, both clocks 10 ns | slack >= 0 | setup +5.68 ns, hold +9.7 ps | setup +5.67 ns, hold +10.1 ps | sign-off `slack` | met |
-| Projection, one beam at 4 lanes | <= 160 cycles | 143 | 143 | sign-off goal, bench `workload` | met |
-| One subspace iteration at 4 lanes | <= 5,600 cycles | 5,152 | 5,152 | sign-off goal, bench `workload` | met |
-| Coefficient turnaround | <= 9 cycles | 8 for projection and 9 for Gram-Schmidt coefficients in every bench run, counted from the first read of the formed vector's last word (the monitor as corrected after run 17, whose monitor counted from the `q_i` read and gave 8); the planted one-stage fault reads 10 and fails | 8 in each of the 11 bench runs, counted from the last operation's read | `make turnaround`, RTL assertion | met |
-| Accumulator | single cycle, no exception | slack +393.1 ps at SS, plain max path | slack +411.7 ps at SS, plain max path | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
-| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 34.4 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.9 ps (limit 47.1) | sign-off `clocks`, `sdc` | met |
-| Clock pin slew | <= 60 ps at TT | 47.2 ps | 41.9 ps | sign-off `clocks` | met |
-| SLVT share | <= 28% of cells | 0.6% (430 of 72,864) | 0.2% | `check_floorplan.py` on the final layout | met |
-| Starting utilization | 54% | 53.66% (the 1.2 outline with the netlist of `8bebd47`) | 54.00% | `check_floorplan.py` | met |
-| Outline | rectangle about 1.3:1, fixed at RTL freeze | die 217.026 x 169.320 um, 36,746.8 um2; core 214.866 x 167.160 um (1.285) | die 229.446 x 177.960 um | `flow/floorplan.py`, sign-off goal `die_area_um2` | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +23.2 ps (`g_lane[2].u_lane/x[13]` into the multiplier's partial product rows) | +11.1 ps | sign-off `slack` | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.8 ps (FF), +3.3 ps (SS), `scan_in[7]` into a coefficient register's scan input | +9.7 ps (FF), +21.4 ps (SS) | sign-off `slack` | met |
+| shift mode, both clocks 10 ns | slack >= 0 | setup +5.67 ns, hold +1.8 ps | setup +5.68 ns, hold +9.7 ps | sign-off `slack` | met |
+| Projection, one beam, scaled to 4 lanes | <= 160 cycles | 192 at 3 lanes, 144 scaled | 143 | sign-off goal, bench `workload` | met |
+| One subspace iteration, scaled to 4 lanes | <= 5,600 cycles | 6,887 at 3 lanes, 5,165 scaled | 5,152 | sign-off goal, bench `workload` | met |
+| Coefficient turnaround | <= 9 cycles | 9 for projection and Gram-Schmidt coefficients in every bench run, counted from the first read of the formed vector's last word; the planted one-stage fault reads 10 and fails | 8 and 9 | `make turnaround`, RTL assertion | met |
+| Accumulator | single cycle, no exception | +386.8 ps at SS, plain max path | +393.1 ps at SS | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
+| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 25.2 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.4 ps | sign-off `clocks`, `sdc` | met |
+| Clock pin slew | <= 60 ps at TT | 67.2 ps on 5 of 6,407 pins (the ECO's reroute of the clock nets; see Status) | 47.2 ps | sign-off `clocks` | open |
+| SLVT share | <= 28% of cells | 1.1% (763 of 68,966) | 0.6% | `check_floorplan.py` on the final layout | met |
+| Starting utilization | 54% | 54.19% at placement; 53.76% on the final layout | 53.66% | `check_floorplan.py` | met |
+| Outline | rectangle about 1.3:1, fixed at RTL freeze | die 215.514 x 165.000 um, 35,559.8 um2; core 213.354 x 162.840 um (1.31:1) | die 217.026 x 169.320 um | `flow/floorplan.py`, sign-off goal `die_area_um2` | met (goal `die_area_um2` passes) |
 | Keep-out | 40 x 40 um at the southeast corner, no cells, rows or M1-M4 | clean after routing | clean | `check_floorplan.py` | met |
 | Pin edges and layers | streams in west, out east, ring and clocks north; signals M1-M7, power M8-M9 | as required | as required | `check_floorplan.py` | met |
-| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.38% at 66.4 mW | 1.61% at 78.1 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
-| Power, workload at TT | (no target) | 66.4 mW (standard cells 24.4 mW against 36.2, clock 5.3 against 10.0) | 78.1 mW | sign-off `power` | estimate (typical-only SRAM views) |
-| Scan | full scan, 16 + 1 chains | 17 chains (362 flip-flops each on core_clk, 251 on ring_clk), 6,043 of 6,047 flip-flops; flush passes | 17 chains, flush passes | `tests/scan/run_scan_flush.sh` | met |
-| Size | about 50,000 placed cells (estimate) | 67,840 synthesized, 72,864 placed | 85,576 synthesized, 90,328 placed | sign-off `size`, specification "Size" | estimate corrected to the measured size |
+| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.22% (8.5 mV) at 65.6 mW | 1.38% at 66.4 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
+| Power, workload at TT | (no target) | 65.6 mW (macros 42.0, clock 5.2, leakage 1.0) | 66.4 mW | sign-off `power` | estimate (typical-only SRAM views) |
+| Scan | full scan, 16 + 1 chains | 17 chains (16 on core_clk, 1 on ring_clk, longest 385), 6,403 of 6,407 flip-flops; flush passes | 17 chains, flush passes | `tests/scan/run_scan_flush.sh` | met |
+| Size | about 50,000 placed cells (estimate) | 63,328 synthesized, 68,966 placed | 67,840 synthesized, 72,864 placed | sign-off `size`, specification "Size" | estimate corrected to the measured size |
 
-The clock tree of run 16 against run 13 (release 1.2's first full pass)
-and release 1.1, from the sign-off runs: latency at the registers
-357.6 ps (471, 301), skew 105.7 ps (109, 65), 3,384 hold buffers in
-all, 1,820 of them named at the top (run 13: 8,044 and 6,075; 1.1:
-3,029 at the top). The causes and the fixes are in
-`runs/r16_clock_tree.rst`.
-
-The requirements estimate about 50,000 placed cells. Release 1.2 is
-larger at four lanes. Each lane is about 12,600 cells, most of it the
-complex multiplier, whose carry-save stage registers placed timing
-needs and whose delay mapping sets the clock. `LANES` is therefore set
-to the count in the accepted range (3 to 6) that comes nearest the
-estimate, three, and the planned size is corrected at that count
-(specification, "Three lanes" under "Size"): 62,766 synthesized cells
-at the release 1.3 freeze and 67,239 placed in run 18, against 67,840
-and 72,864 at four lanes. No lane count in the range reaches 50,000.
-The design was neither padded nor cut. The sign-off limits' 100,000
-cells is the ceiling on the cell count.
-
-## Release 1.3: three lanes, in progress
-
-Release 1.3 is the three-lane derivative on its own, smaller outline.
-Release 1.2 stays the signed-off release until 1.3 signs off. Its
-figures below come from run 18 (`runs/r18_three_lanes.rst`): a clean
-checkout of the freeze commit `71b3b5f` to the routed layout, and the
-ECO and whole sign-off run from a clean checkout of `88c73a0`, which
-changes no flow input. Run 19 (`runs/r19_chain_ends.rst`) gives the
-figures named for it.
-
-Closed for 1.3:
-- Specification before the RTL: grouping (lane l of group g takes
-  element 3g + l, 22 groups), the beat formers with held elements, the
-  last word's bypass with its cycle tables, the word former with its
-  spill, the schedules, the new gates, resets and Size; the interface
-  restates the ID register (0x434E_0301) and the output beat pattern.
-  Reviewed by reading against the requirements: rows L1 to L5 and M1 to
-  M9 of `doc/design_review.rst`, each with its fix and test.
-- Model at three lanes. The cases generated again differ from the
-  locked ones only in the ID register word (61 records).
-- RTL at three lanes, frozen at `1f38146` (outline from its synthesis
-  at `71b3b5f`). The locked bench passes its 11 runs: 192 cycles a beam
-  and 6,887 an iteration (limits 213 and 7,466; 144 and 5,165 scaled to
-  four lanes against 160 and 5,600).
-- Turnaround counted from the first read of the formed vector's last
-  word in the pass that forms it: 9 cycles for projection and
-  Gram-Schmidt coefficients in every bench run, 14 for the normalizer
-  (`make turnaround`, the planted one-stage fault reads 10 and fails).
-  Release 1.2 restated by the same count: 8 and 9.
-- Own checks on the three-lane RTL: unit benches for both formers from
-  the specification, each failing on six planted RTL faults; the five
-  proofs with their controls and time-outs set from loaded-machine
-  times (`tests/formal/README.md`); the clock gate test over all 58
-  gates with 19 planted faults; crossing reset tests; four-state reset;
-  the sign-off tool's function checks (coverage 99.4% of lines,
-  mutants 26 of 30 and 18 of 20, each survivor seen by an own check).
-- Trial synthesis 62,766 cells against 67,840 at four lanes, so three
-  lanes go on.
-- Run 18 to the routed layout: placed timing +55.1 ps, every datapath
-  register class with at least +81.6 ps (`runs/excerpts/placed_paths.txt`),
-  routing with no violation. Its sign-off run passed 26 checks: DRC,
-  LVS, slack in both modes at every corner (setup +23.9 ps at SS, hold
-  +2.6 ps at FF), IR drop 1.54%, power 65.2 mW, clock pin slew 45.0 ps,
-  and the floorplan, scan flush (17 chains) and accumulator (+339.4 ps)
-  checks on that layout.
-
-- Port skew: run 18's one port register over the limit was the first
-  flip-flop of a scan chain, and chain ends time against the scan
-  ports. The scan order now starts and ends each chain on the clock
-  leaves nearest the mean arrival. Run 19 (`runs/r19_chain_ends.rst`,
-  commit `acb887d` on run 18's placement) gives 14.7 ps at SS against
-  47.05 (run 18: 48.8), with setup +8.8 ps at SS, hold +4.6 ps at FF,
-  clock latency 343.7 ps, skew 91.0 ps, clock pin slew 44.0 ps, power
-  65.25 mW and IR drop 1.55%, from its sign-off run on the routed
-  layout before the ECO (25 passed; floorplan check and 17-chain scan
-  flush pass).
-- Scan inputs: run 19's layout joined three scan inputs to a flip-flop
-  with no buffer (sign-off `electrical`), since the scan order joined
-  new chain heads to the port net past its input buffer. Fixed at
-  `877a515`. Run 20 (same record; that commit's clock tree on run 19's
-  placement, routed without the ECO): its sign-off run passed 26 checks
-  and failed only `lock` and the now empty pending row, with setup
-  +34.8 ps at SS, hold +0.3 ps at FF, port skew 15.3 ps, clock pin slew
-  48.7 ps, power 65.26 mW and IR drop 1.55%; open are `frozen`, the die
-  area goal and `record`.
-
-- CI (with the lock and the early run left out, below) passes on a
-  clean clone of `541be7d` in 1,004 s, and of `6b1f929` in 836 s beside
-  a routing run on the same machine.
-
-Open for 1.3 (`signoff/pending` lists each with its figure):
-- The hold ECO's routing stalls: at 702 violations in run 18 and at 412
-  in run 19, after freeing the nets beside the new buffers, and in run
-  19 also after clearing the stopped pass's wires. Most of run 19's 412
-  are spacing on M1 and M2 at the cells' own shapes. The sign-off runs
-  were made on the layout before the ECO (`frozen` then compares that
-  layout with itself).
-- Hold at FF on the layout before the ECO is +0.3 ps in run 20, met
-  but under the ECO's 10 ps margin.
-- The die area goal still carries release 1.2's outline (1.3: 35,559.8
-  um2); `lock` fails until the locked cases are renewed from `23ed3af`.
-  The sign-off tool refuses a pending row for `lock`, so it is not in
-  `signoff/pending`. Until the renewal, CI leaves out the lock and the
-  early run (which always includes it): CI no longer holds the SDC to
-  its limits at each landing, and `make signoff-early` (lock failing,
-  every other early check judged) stands in for it by hand. The last
-  early run in CI, on `a5b3bb7`, passed every early check but the lock
-  (placement taps, constrained, exceptions, sdc).
-- `runs/signoff.csv` holds release 1.2's figures until 1.3 signs off.
-- Lane regions were weighed at the clock tree (run 18, mixed: lower
-  latency and port spread, wider register spread, later ring clock) and
-  not routed, so they are not taken.
-- No views and no integration notes for 1.3 yet.
-
-![Run 18's routed layout before the ECO (release 1.3 freeze): the seven SRAMs on the north edge, the three lanes below in colour, each placed in two groups (the multipliers in the band and the update logic near the output stage), the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan_r18.png)
-
-The picture is drawn by `make floorplan-image` with `FLOORPLAN_ODB` at
-run 18's routed database before the ECO. Each lane lies in two groups,
-as lanes 2 and 3 did in release 1.2, where the skew across registers
-was traced to that split.
+The requirements estimate about 50,000 placed cells. Each lane is about
+12,600 cells, most of it the complex multiplier, whose carry-save stage
+registers placed timing needs and whose delay mapping sets the clock.
+`LANES` is therefore set to the count in the accepted range (3 to 6)
+that comes nearest the estimate, three, and the planned size is
+corrected at that count (specification, "Three lanes" under "Size").
+No lane count in the range reaches 50,000. The design was neither
+padded nor cut. The sign-off limits' 100,000 cells is the ceiling on
+the cell count.
 
 ## What is closed and what is open
 
-Closed for 1.2:
-- Census of release 1.1 by unit, cell class and power group (run 10),
-  and the changes decided from it, each measured at synthesis or
-  placement (runs 11 and 12, specification "Size").
-- Specification sections changed before the RTL (clock gating, output
-  FIFO depth, normalizer schedule, lane multiplier, size, floorplan,
-  clock tree, scan order) and their review, with every fault and the
-  test or run that covers it (`doc/design_review.rst`, release 1.2
-  table, one id for each finding).
-- RTL frozen again at `8bebd47` for one gate level. The locked bench
-  passes its 11 runs on the RTL: projection 143 cycles, iteration
-  5,152, turnaround 8 (9 for Gram-Schmidt by the corrected count).
-- Own checks on the new RTL: unit benches, the four proofs with their
-  controls (`make formal`), the clock gate test over all 58 gates and
-  the seven memory enables with thirteen planted faults
-  (`make clock-gate`), the crossing reset tests with three planted
-  faults (`make crossing-reset`), the four-state reset simulation and
-  the turnaround monitor. Six sign-off survivors, each seen by one of
-  them (`tb/README.md`).
-- The tree's causes found and fixed (run 16): gates in series, branch
-  buffers moved into one channel, scan order across leaves, memory
-  buffers far from their pins.
-- Run 16, a clean checkout to GDS, the hold ECO and the whole sign-off
-  run: 26 checks passed, and the only failures were the pending rows
-  it emptied and the first record. Own checks on that layout: floorplan
-  and scan targets, scan flush of all 17 chains, four-state reset,
-  accumulator report, turnaround monitor.
-- `make signoff` now runs every own check on the signed-off layout,
-  the clock gate and crossing reset tests and the views with their
-  check among them.
-- Stage keys: a change to `flow/synth.tcl` alone redoes synthesis and
-  every later stage (run 14).
-- Lane count decided with figures (specification, "Three lanes").
-- Run 17, the release run of `96778f4`: `SIGNOFF PASS` with `--release`, every own check passing.
-- CI passes at `b08a3c8` in 735 s on a clean clone on an idle machine. An earlier clean-clone run of the same commit, beside the release run, failed when the norm_lead proof's control timed out, which counts as a failure.
+Closed for 1.3:
+- Specification before the RTL, at three lanes (grouping, formers,
+  bypass, schedules, gates, resets, Size) and for the residual test
+  (step 3f with its derivation), each reviewed against the requirements
+  and the model: rows L1 to L5, M1 to M9 and N3 to N5 of
+  `doc/design_review.rst`, each with its fix and test.
+- Model and model self-test: the residual rule, a rank-one sweep of
+  1,066 jobs (plane waves k = 0 to 63 and random directions, powers 0.3
+  to 0.9, `RQ_SHIFT` 14 to 22, `ITERATIONS` 1 and 4) with one valid
+  vector in every job, and a sweep of 26,564 jobs on covariances of
+  integer rank 1 to 3 with no job holding more valid vectors than the
+  rank; both fail on the model of the freeze.
+- Bench: 12 runs pass, 192 cycles a beam and 6,887 an iteration. The
+  `residual` run (two rank-one cases and a case decided by a small
+  coefficient's leak grade) fails on the RTL of the freeze. The
+  expected outputs of every run are generated from the model.
+- Own checks on the RTL: unit benches, the five proofs with their
+  controls (`make formal`), the four-state reset simulation, the clock
+  gate test over all 58 gates with 19 planted faults, the crossing
+  reset tests, and the turnaround monitor (9 cycles for projection and
+  Gram-Schmidt coefficients, 14 for the normalizer; the planted
+  one-stage fault reads 10 and fails).
+- The sign-off tool's function checks on the RTL (lock, design, bench,
+  coverage 99.4% of lines and 98.3% of branches, mutants 26 of 30 and
+  control 18 of 20, each survivor seen by an own check, `tb/README.md`).
+- The interface states when each ready is high, which buffer a frame
+  takes after a dropped one, when a projection job ends, and the
+  configuration's, the status copy's and the resets' bounds in
+  `ring_clk` edges, derived from the RTL and simulated.
+- CI runs the lock and the early sign-off run again: a clean clone of
+  `3cbe762` passed in 1,032 s beside a routing run on the same machine.
+- Run 23 (`runs/r21_residual_test.rst`): the flow, the hold ECO (13
+  hold buffers, every signal net routed again to no violation), the
+  whole sign-off run and the own checks of a clean checkout of
+  `5922079`. 29 sign-off checks pass, among them slack in both modes at
+  every corner, frozen, DRC, LVS, IR drop, power, goals (the die area
+  and the cycle goals), gate simulation, equivalence, the RTL
+  comparison, mutants and the planted coefficient fault. Every own
+  check passes: floorplan and scan targets, scan flush of all 17
+  chains, four-state reset, accumulator report (+386.8 ps), turnaround
+  monitor and its planted fault, clock gate test, crossing reset tests,
+  and the views with `views-check` (4,264 port arcs within 1.5 ps of
+  pessimism and none optimistic, every planted fault refused,
+  `runs/excerpts/views_arcs.txt`). The timing and clock tree excerpts
+  (`runs/excerpts/timing_paths.txt`, `clock_tree.txt`) are run 23's.
 
 Open, and written down:
-- The probe of the hand-off views with other drivers and loads was not
-  made on run 17's views (`doc/integration.rst` quotes release 1.1's).
-- The skew across all registers is still 105.7 ps against 65 in 1.1.
-  It sits inside the lanes, two of which are placed in two groups.
-  Lane regions reduce it at the clock tree (run 15) but have not been
-  routed.
-- The first hold ECO of run 16 was stopped after three router passes
-  at 396 violations. The ECO that followed also frees the nets of the
-  cells beside each new cell and cleared at its fourth pass. Whether
-  that was needed is not known.
+- Clock pin slew. Run 23's ECO routed the clock nets again and five
+  leaf pins read 67.2 ps at TT (limit 60); `signoff/pending` lists it.
+  The ECO keeps the clock nets' wires since `bd7a868`. Run 24 (that
+  ECO on run 23's routed layout) had not finished routing when this
+  README was written.
+  The whole sign-off run of that layout, the release run and the record
+  of its figures are still to be made.
+- Hold at FF is met by 1.8 ps in run 23 (`scan_in[7]` into a
+  coefficient register's scan input). The ECO's 10 ps hold margin is
+  not reached there, since hold repair keeps setup's own margin and
+  setup had 1.3 ps with the routed layout's extraction.
+- `runs/signoff.csv` holds run 23's figures, written with `--record`.
+  None of them is the failing clock slew.
+- Integration notes. Run 23 built and checked the views, but
+  `doc/integration.rst` still describes release 1.2.
 - Power and IR drop rest on the memories' typical-only views, so they
   are estimates.
+- The residual test weighs each error against the residual and does
+  not add them up, so its margin over their sum can be far smaller than
+  23 times in a worst case (specification, "Iteration").
 - The covariance hold proof has a shallow control, refuted before any
-  read. The sign-off tool still counts six survivors that only own
-  checks see.
+  read. The sign-off tool counts six survivors that only own checks see
+  (`tb/README.md`).
+- Lane regions were weighed at placement and at the clock tree (runs
+  11, 15 and 18) and never routed, so they are not taken.
 - `scan_mode` is read by no logic of this block. It stays in the
   interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
-
-## RTL freeze
-
-Release 1.3's RTL is frozen at `1f38146`. Its synthesis (62,766 cells,
-7,645 um2, 8,108 um2 with scan flip-flops) sets the outline at 54% in
-`flow/floorplan.py` at `71b3b5f`: core 213.354 x 162.840 um (1.31:1),
-die 215.514 x 165.000 um, 35,559.8 um2. The table below is release
-1.2's.
-
-Release 1.2's RTL was frozen at commit `2156d88` and its outline set
-from that synthesis at `2043d34`. Run 13 found the clock gates in
-series, and the RTL was frozen again at `8bebd47` (one gate level,
-nothing else changed). The outline stays the one set at the first
-freeze: `flow/floorplan.py` places every later netlist on it and
-reports the outline its own synthesis would give. Beside release 1.1's
-(frozen at `df8e1b5`):
-
-| Quantity | 1.2 at `2156d88` | 1.2 at `8bebd47` | 1.1 |
-|---|---|---|---|
-| Synthesized standard cells | 69,070, 8,305 um2 | 67,840, 8,189 um2 | 85,576, 10,357 um2 |
-| With every flip-flop as its scan flip-flop | 8,746 um2 (6,049 scan flip-flops) | 8,630 um2 (6,049) | 10,927 um2 |
-| Macros | 7 x fakeram_256x128, 9,831 um2 | the same | the same |
-| Core | 214.866 x 167.160 um, 35,917 um2 (1.285:1) | the same (fixed) | 227.286 x 175.800 um, 39,957 um2 (1.29:1) |
-| Die | 217.026 x 169.320 um | the same (fixed) | 229.446 x 177.960 um |
-| Keep-out inside the core | 1,515 um2 (40 x 40 um at the die's southeast corner) | the same | the same |
-| Starting utilization | 54.00% | 53.66% | 54.00% |
+- CI took 1,032 s on a clean clone of `3cbe762` beside a routing run on
+  the same machine, within the 20-minute bound with less than 3
+  minutes to spare.
 
 ## Running
 
@@ -318,18 +201,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make test` | Unit benches, model self-test, top-level bench, four-state reset simulation, the proofs, the clock gate test, the crossing reset tests |
-| `make ci` | What CI runs: cases regenerated and compared, `make test`, the function checks of `signoff` (design, bench, coverage, mutants), and beside them the flow through global placement with its checks and the scan flush. The lock and `signoff --early` (which always includes the lock) are left out until the locked cases are renewed from `23ed3af`; `make signoff-early` still runs it |
+| `make ci` | What CI runs: cases regenerated and compared, then side by side `make test`, the function checks of `signoff` (lock, design, bench, coverage, mutants), and the flow through global placement with its checks, `signoff --early` and the scan flush. It fails when any of them fails |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages into `build/flow/`; each stage restarts from the previous stage's database |
-| `make eco` | Hold repair on the routed layout with its sign-off extraction, incremental routing, fill and GDS (flow variant `eco`) |
-| `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks on that layout, each run even when one before it fails: floorplan and scan targets, scan flush, four-state reset, accumulator report, turnaround monitor, clock gate test, crossing reset tests, and the views from the run's own timing sessions with their check. It fails when an own check fails, and otherwise exits as the sign-off run did. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
+| `make eco` | Hold repair on the routed layout with its sign-off extraction, the new cells placed among the locked ones, every signal net routed again from its guides, fill and GDS (flow variant `eco`) |
+| `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks, each run even when one before it fails: on the layout the floorplan and scan targets, the scan flush, the accumulator report and the views from the run's own timing sessions with their check; on the RTL the four-state reset simulation, the turnaround monitor, the clock gate test and the crossing reset tests. It fails when an own check fails, and otherwise exits as the sign-off run did. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
 | `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, an SDC view and an early and a late model for each mode and corner), from the sign-off tool's own timing sessions (a timing run of their own, or the whole run's under `make signoff`); then their read-back, the comparison of every port arc with flat timing (`runs/excerpts/views_arcs.txt`) and eight planted faults the check must refuse |
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run; `TIMING_SESSIONS` names another run's timing folder, `TIMING_ROOT` a checkout of that run's commit whose constraints its sessions read, and `TIMING_RUN` the run named in the excerpts' headers |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
 | `make placed-paths` | Worst setup paths into the three-lane datapath's register classes on the placed database (`FLOW_WORK` may name another run's flow folder) |
-| `make formal`, `clock-gate` | The five proofs with their controls, of which three do not yet build on the three-lane RTL (`tb/README.md`); the clock gate test with its memory macro and structure checks and its nineteen planted faults |
+| `make formal`, `clock-gate` | The five proofs with their controls (`tests/formal/README.md`); the clock gate test with its memory macro and structure checks and its nineteen planted faults |
 | `make placed-image`, `routed-image`, `floorplan-image` | Layout pictures into `build/flow/`; the floorplan picture takes `FLOORPLAN_ODB`, by default the ECO layout |
-| `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain, the four-state reset simulation, clock figures after the tree |
+| `make scan-flush`, `reset-four-state`, `clock-report` | The scan flush of every chain on the stitched netlist, the four-state reset simulation of the RTL, clock figures after the tree |
 | `make clock-census`, `clock-census-final`, `cts-trial` | Latency by gate depth, gates against their groups, port register branches, memories against their read captures and hold buffers, at the clock tree and on the signed-off layout; a trial of the tree on the placed database with extra tree builder arguments (`CTS_TRIAL_ARGS`), judged by the hold shortfall before repair |
 
 `build/` is not part of the repository. Logs and databases stay there.
