@@ -67,10 +67,12 @@ rounding error in the residual.
   (1.31:1). Later netlists are placed on it by `flow/floorplan.py`.
 - Scan. Each chain starts and ends on the clock leaves nearest the mean
   arrival, behind its scan input's buffers.
-- Hold ECO. After the hold buffers are placed, every signal net is
-  routed again from its guides (`flow/eco.tcl`). The ECO of runs 18 and
-  19, which rerouted only the changed nets and their neighbours and
-  stalled, is `flow/eco.tcl` at `a048190`; no later layout needs it.
+- Hold ECO. After the hold buffers are placed, every signal net but the
+  clock nets is routed again from its guides (`flow/eco.tcl`). The ECO
+  of runs 18 and 19, which rerouted only the changed nets and their
+  neighbours and stalled, is `flow/eco.tcl` at `a048190`, and run 23's,
+  which rerouted the clock nets too, is `flow/eco.tcl` at `5922079`.
+  Neither is needed by a later layout.
 
 ## Targets and results
 
