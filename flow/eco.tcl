@@ -61,8 +61,7 @@ if {$changed_cells == 0} {
 # ROUTING
 # Every signal net but the clock nets is routed again from its global route guides. Routing
 # only the changed nets among the kept wires stalled at hundreds of spacing violations beside
-# the new cells. Hold repair changes no clock net, and clock nets routed again from the guides
-# came out with up to 74 ps of slew at SS on leaf pins that the tree's own routing gave 17 ps.
+# the new cells. Hold repair changes no clock net, so the clock nets keep the tree's routing.
 global_route -end_incremental
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {

@@ -76,11 +76,12 @@ Sign-off::
 - record: 18 figures were written to ``runs/signoff.csv``.
 
 The leaf's far pins had been routed again by the ECO. At SS, with the
-sign-off session's libraries and each layout's own extraction, the
-worst of those pins reads 17.3 ps on the routed layout before the ECO
-and 74.3 ps on the ECO layout (``g_lane[0].u_lane/round_stage2[2]``:
-19.6 and 63.6 ps). The hold repair changes no clock net, so the ECO now
-keeps the clock nets' wires (``bd7a868``).
+sign-off session's libraries and the ECO's extraction of the routed
+layout before it (``signoff/route/parasitics``), the worst of those pins
+read 17.3 ps there against 74.3 ps on the ECO layout, so the ECO was
+changed to keep the clock nets' wires (``bd7a868``). Run 24 shows that
+reading was wrong: with the wires kept, the pin reads 69.6 ps at TT.
+Why the routed layout's extraction gave 17.3 ps was not looked into.
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +143,21 @@ Run 24: the ECO with the clock nets' wires kept
 ``flow/eco.tcl`` of ``bd7a868`` on run 23's routed layout and
 extraction (a copy of run 23's build folder, whose stage keys up to the
 parasitics equal the commit's), eight threads, ``make eco``, then
-``signoff run signoff/cnb.toml --only clocks,slack,frozen``. Hold repair
-again added 13 buffers. Detailed routing came to 14,523 violations
-after the first pass, 1,488 after the second and 1,086 after the third,
-against 14,177, 1,587 and 1,155 in run 23, when this record was
-written; its end and its sign-off checks are not recorded here.
+``signoff run signoff/cnb.toml --only clocks,slack,frozen -j 4``. Hold
+repair again added 13 buffers, and detailed routing came to 14,523,
+1,488, 1,086, 28, 2, 1, 1 and 0 violations. Sign-off::
 
-Not run on this layout: the whole sign-off run, the own checks and
-the record.
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 69.577 ps (at most 60),
+            g_lane[1].u_lane/round_stage2[3]$_SDFF_PN1_/CLK; 5 of 6407 pins over
+
+Setup +23.5 ps and hold +1.9 ps, as in run 23. The slew is the clock
+tree's: the five ``round_stage2`` registers hang on a leaf of
+``g_lane[1].u_lane/operand_clk`` far from its other sinks, and the
+driver's output reads 27.4 ps. Splitting that leaf, or placing those
+registers with it, belongs to the clock tree stage and needs a new run.
+
+Not run on this layout: the rest of the sign-off run, the own checks
+and the record.

@@ -234,3 +234,13 @@ Runs
      - 0
      - 8,719
      - ``r21_residual_test.rst``
+   * - 24
+     - ``bd7a868`` (ECO only) on run 23's routed layout
+     - ECO with the clock nets' wires kept, sign-off of clocks, slack and frozen (FAIL: clocks, 69.6 ps at TT on the same pins)
+     - +23.5 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0
+     - 
+     - ``r21_residual_test.rst``

@@ -22,14 +22,12 @@ layout.
 SIGNOFF_ARGS="--record -j 4"`, gave `SIGNOFF FAIL cnb: 29 passed;
 failed: clocks; not applicable: antenna, rebuilt, levels, record`. The
 one failure is clock pin slew: 67.2 ps at TT on five leaf pins of
-`g_lane[1]`'s operand clock, against 60 ps. The hold ECO had routed the
-clock nets again from their guides, and on the routed layout before it
-the same pin read 17.3 ps at SS. Since `bd7a868` the ECO keeps the
-clock nets' wires. Run 24, that ECO on run 23's routed layout,
-had routed to 1,086 violations after its third pass when this README
-was written, and its sign-off checks of clocks, slack and frozen had
-not run. A whole sign-off run of `bd7a868` or later has not been
-made.
+`g_lane[1]`'s operand clock (the `round_stage2` registers), against
+60 ps; the leaf's driver output reads 27.4 ps, so the wire to those
+five far sinks makes the slew. Run 24 repeated the ECO with the clock
+nets' wires kept (`bd7a868`) and read 69.6 ps on the same pins, so the
+ECO's reroute is not the cause. The leaf must be split or its sinks
+placed nearer at the clock tree stage, which needs a new run.
 Release 1.2 stays the signed-off release.
 
 The commits after `5922079` change no flow input but `flow/eco.tcl`
@@ -93,7 +91,7 @@ from run 16 (equal to run 17's, its release run). Records are in
 | Coefficient turnaround | <= 9 cycles | 9 for projection and Gram-Schmidt coefficients in every bench run, counted from the first read of the formed vector's last word; the planted one-stage fault reads 10 and fails | 8 and 9 | `make turnaround`, RTL assertion | met |
 | Accumulator | single cycle, no exception | +386.8 ps at SS, plain max path | +393.1 ps at SS | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
 | Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 25.2 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.4 ps | sign-off `clocks`, `sdc` | met |
-| Clock pin slew | <= 60 ps at TT | 67.2 ps on 5 of 6,407 pins (the ECO's reroute of the clock nets; see Status) | 47.2 ps | sign-off `clocks` | open |
+| Clock pin slew | <= 60 ps at TT | 67.2 ps on 5 of 6,407 pins, one leaf's far sinks (see Status) | 47.2 ps | sign-off `clocks` | open |
 | SLVT share | <= 28% of cells | 1.1% (763 of 68,966) | 0.6% | `check_floorplan.py` on the final layout | met |
 | Starting utilization | 54% | 54.19% at placement; 53.76% on the final layout | 53.66% | `check_floorplan.py` | met |
 | Outline | rectangle about 1.3:1, fixed at RTL freeze | die 215.514 x 165.000 um, 35,559.8 um2; core 213.354 x 162.840 um (1.31:1) | die 217.026 x 169.320 um | `flow/floorplan.py`, sign-off goal `die_area_um2` | met (goal `die_area_um2` passes) |
@@ -163,13 +161,11 @@ Closed for 1.3:
   (`runs/excerpts/timing_paths.txt`, `clock_tree.txt`) are run 23's.
 
 Open, and written down:
-- Clock pin slew. Run 23's ECO routed the clock nets again and five
-  leaf pins read 67.2 ps at TT (limit 60); `signoff/pending` lists it.
-  The ECO keeps the clock nets' wires since `bd7a868`. Run 24 (that
-  ECO on run 23's routed layout) had not finished routing when this
-  README was written.
-  The whole sign-off run of that layout, the release run and the record
-  of its figures are still to be made.
+- Clock pin slew: 67.2 ps at TT in run 23 and 69.6 ps in run 24 on the
+  five `round_stage2` registers of one `g_lane[1]` operand clock leaf
+  (limit 60); `signoff/pending` lists it. The tree places those sinks
+  on a leaf whose other sinks lie far from them; the fix belongs to the
+  clock tree stage and needs a new run, then the release run.
 - Hold at FF is met by 1.8 ps in run 23 (`scan_in[7]` into a
   coefficient register's scan input). The ECO's 10 ps hold margin is
   not reached there, since hold repair keeps setup's own margin and
@@ -190,9 +186,8 @@ Open, and written down:
   11, 15 and 18) and never routed, so they are not taken.
 - `scan_mode` is read by no logic of this block. It stays in the
   interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
-- CI took 1,032 s on a clean clone of `3cbe762` beside a routing run on
-  the same machine, within the 20-minute bound with less than 3
-  minutes to spare.
+- CI took 1,032 s on a clean clone of `3cbe762` and 847 s on one of
+  `4085a2e`, each beside a routing run on the same machine.
 
 ## Running
 
