@@ -170,7 +170,7 @@ Found later
      - The residual test counts the norm before orthogonalization among
        the errors' grades (row N3, reset ``RESIDUAL_MIN`` 38)
      - Model self-test (muted antenna case and rank-one sweep); runs
-       ``review_basis`` (rank two) and ``rank_one``
+       ``review_basis`` (rank two) and ``residual``
    * - N2
      - The status copy cannot be at most 6 ``ring_clk`` cycles old with a
        four-phase handshake through two-flop synchronizers (about 8.7 at

@@ -651,7 +651,7 @@ because the result and the operand registers are both one edge later.
 Port writes fall on other cycles of a pass than at four lanes, which
 moves the figure by a few cycles either way. The projection gains one
 cycle on the way to the output port. The bench figures are those of the
-locked bench's 11 runs on the three-lane RTL (``make turnaround`` and
+locked bench's 12 runs on the three-lane RTL (``make turnaround`` and
 ``tests/run_bench.sh``); with a result write holding up every
 operation, not only those that read the basis memory, an iteration
 would take 6,989 cycles.
