@@ -81,6 +81,8 @@ dict for {name net_name} $::cnb_memory_clocks {
  beside leaf [$best getName] [ord::dbu_to_microns $best_distance] um away."
   incr memory_count
 }
+
+source [file join [file dirname [info script]] cts_leaves.tcl]
 global_connect
 detailed_placement
 

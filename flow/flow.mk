@@ -97,7 +97,7 @@ check-place: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/checks.tcl
 	  CNB_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
-CTS_KEY := $(call stage_key,$(PLACE_KEY),$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl scan_reorder.tcl))
+CTS_KEY := $(call stage_key,$(PLACE_KEY),$(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl cts_leaves.tcl scan_reorder.tcl))
 
 $(FLOW_RESULTS)/4_cts.odb: $(call redo,CTS) | $(PLACED_ODB)
 	$(ORFS_LATE) do-cts
