@@ -6,26 +6,26 @@ macro once. Ports, registers and behaviour are in the interface
 document, and the arithmetic, pipeline and floorplan in the
 specification.
 
-They describe release 1.2 (commit ``96778f4``, tag ``v1.2``), signed
-off by run 17. Its outline is fixed at the freeze. Every other figure
+They describe release 1.3 (tag ``v1.3``), the three-lane derivative of
+release 1.2. Its outline is fixed at the freeze. Every other figure
 names the run it comes from:
 
-- Run 17 is the release run's whole sign-off run on the ECO layout of
-  that commit.
-- Run 17 views are the views that the same ``make signoff`` built from
+- Run 26 made the release's layout from a clean checkout, with the
+  flow, the hold ECO, the whole sign-off run and the views.
+- Run 26 views are the views that the same ``make signoff`` built from
   that run's timing sessions and extraction, and checked with
   ``make views-check``.
 
 Outline and pins
 ----------------
 
-The macro is 217.026 x 169.320 um (core 214.866 x 167.160 um), about
-1.28 times as wide as tall. It must be placed on the 8.64 um grid that
+The macro is 215.514 x 165.000 um (core 213.354 x 162.840 um), about
+1.31 times as wide as tall. It must be placed on the 8.64 um grid that
 every track pitch and the row site divide. Placed off that grid, the
 top's router finds no access point on some pins.
 
 The pin edges and layers are fixed by the floorplan. The positions
-along each edge are run 17's, read from the abstract of run 17 views
+along each edge are run 26's, read from the abstract of run 26 views
 (pin extents).
 
 .. list-table::
@@ -35,13 +35,13 @@ along each edge are run 17's, read from the abstract of run 17 views
      - Edge
      - Layer
    * - ``cov_*``, ``wgt_*`` (262 pins)
-     - West, 58.1 to 83.2 um from the bottom edge
+     - West, 53.8 to 78.8 um from the bottom edge
      - M4
    * - ``out_*`` (131 pins)
-     - East, 123.4 to 153.0 um from the bottom edge, above the keep-out
+     - East, 114.6 to 132.7 um from the bottom edge, above the keep-out
      - M4
    * - Clocks, resets, ring, scan (145 pins)
-     - North, 24.5 to 216.0 um from the west edge
+     - North, 18.8 to 214.5 um from the west edge
      - M5
    * - ``VDD``, ``VSS``
      - 10 straps each across the block, 1.6 um wide, pitch 21.6 um
@@ -74,19 +74,19 @@ straps pass over each memory onto its M4 supply stripes.
      - Run
      - Note
    * - Power of the ``workload`` bench run at TT
-     - 66.4 mW
-     - Run 17
+     - 65.7 mW
+     - Run 26
      - Estimate. The memories have a typical view only, counted at 3 mW
        each
    * - Static IR drop inside the block
-     - 1.38% of the supply (9.64 mV)
-     - Run 17
+     - 1.20% of the supply (8.38 mV)
+     - Run 26
      - Estimate on the same grounds, with the M9 pins as feed points
 
 The static IR-drop limit of 3% of the supply is shared between the
-levels, since their drops add. With run 17's drop, the top must keep
+levels, since their drops add. With run 26's drop, the top must keep
 its drop from the bumps to the block's M9 pins within the remaining
-1.62%.
+1.80%.
 
 Clocks and resets
 -----------------
@@ -144,36 +144,41 @@ reference register and its arrivals (see Views).
      - 40% of the period
 
 The hold ECO is set to leave 10 ps of hold slack at FF on the stream
-inputs. The sign-off sessions of run 17 give these least hold margins
-at the ports at FF, which the FF views carry (both modes alike):
+inputs. In run 26 it left 9.1 ps on the ``cov_*`` and ``wgt_*``
+inputs and 8.4 ps on ``scan_in``. The repair read at least 10.2 ps
+everywhere with the new buffers' wires estimated, and the rerouted
+layout's extraction reads less. The sign-off sessions of run 26 give
+these least hold margins at the ports at FF, which the FF views carry
+(both modes alike):
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Hold slack at FF (run 17)
+     - Hold slack at FF (run 26)
      - Port
    * - ``cov_*``, ``wgt_*`` inputs
-     - 15.6 ps
-     - ``wgt_tdata[52]``
+     - 9.1 ps
+     - ``wgt_tdata[60]``
    * - ``out_tready``
-     - 21.6 ps
+     - 23.1 ps
      - ``out_tready``
    * - ``ring_*`` inputs
-     - 16.7 ps
-     - ``ring_in_data[43]``
+     - 15.6 ps
+     - ``ring_in_data[6]``
    * - ``scan_in``
-     - 12.0 ps
-     - ``scan_in[6]``
+     - 8.4 ps
+     - ``scan_in[5]``
    * - ``out_*`` outputs
-     - 52.9 ps
-     - ``out_tdata[13]``
+     - 42.3 ps
+     - ``out_tdata[57]``
    * - ``ring_*`` outputs
-     - 40.1 ps
-     - ``ring_out_data[15]``
+     - 39.1 ps
+     - ``ring_out_data[25]``
 
-Flat timing with the top can read a few ps less, so the top should
-count on no more than the ECO's 10 ps at the inputs.
+Flat timing with the top can read a few ps less, so at the inputs the
+top should count on no more than the table's margin or the ECO's 10 ps,
+whichever is smaller.
 
 ``ring_in_node`` must be tied to the block's node number. It is timed
 as a ``ring_clk`` input, so a tie cell serves.
@@ -181,9 +186,9 @@ as a ``ring_clk`` input, so a tie cell serves.
 Clock latency
 -------------
 
-The gates on the clock paths of release 1.2 make the block's clock
-latency larger than release 1.1's (mean arrival 301 ps at SS in run
-09). Sign-off's mean arrival at the registers, the ``clock_latency_ns``
+Release 1.3's clock latency is a little smaller than release 1.2's
+(mean arrival 354.2 ps at SS in run 26, 357.6 ps in run 17).
+Sign-off's mean arrival at the registers, the ``clock_latency_ns``
 figure at SS, is the arrival the top balances to. Each SDC view counts
 its port delays from one reference register near that mean, and each
 model carries the latency from its clock pin to the registers in its
@@ -195,35 +200,35 @@ constraints' driver at the clock port and the derates counted in.
 
    * - Clock
      - Corner
-     - Mean arrival (run 17)
-     - Reference register, early to late (run 17 views)
-     - Clock tree path in the models, rising edge (run 17 views)
+     - Mean arrival (run 26)
+     - Reference register, early to late (run 26 views)
+     - Clock tree path in the models, rising edge (run 26 views)
    * - ``core_clk``
      - SS
-     - 357.6 ps
-     - 332.2 to 383.0 ps
-     - 293.3 to 449.6 ps
+     - 354.2 ps
+     - 331.4 to 377.0 ps
+     - 283.8 to 448.7 ps
    * - ``core_clk``
      - FF
-     - 214.9 ps
-     - 200.5 to 229.3 ps
-     - 176.6 to 263.5 ps
+     - 211.2 ps
+     - 196.8 to 225.6 ps
+     - 170.3 to 269.7 ps
    * - ``ring_clk``
      - SS
-     - 102.5 ps
-     - 94.5 to 110.6 ps
-     - 93.3 to 111.9 ps
+     - 105.9 ps
+     - 97.8 to 114.0 ps
+     - 95.9 to 116.4 ps
    * - ``ring_clk``
      - FF
-     - 58.4 ps
-     - 54.2 to 62.7 ps
-     - 53.2 to 64.1 ps
+     - 59.9 ps
+     - 55.6 to 64.3 ps
+     - 54.5 to 65.8 ps
 
-Both modes give the same figures. In run 17 views the reference
-registers are ``u_rsqrt/product_carry[13]`` (SS) and
-``g_lane[2].u_lane/sum_im[18]`` (FF) on ``core_clk``, and
-``u_ring_node/in_data_q[37]`` (SS) and ``u_ring_node/ring_out_data[37]``
-(FF) on ``ring_clk``. Sign-off picks them again on every layout, so a
+Both modes give the same figures. In run 26 views the reference
+registers are ``u_sequencer/u_op_pipeline/acc_enable[0]`` (SS) and
+``u_stream_out/g_entry[1].data_q[6]`` (FF) on ``core_clk``, and
+``u_regs/status_copy_q[1]`` (SS) and ``u_regs/config_send_q[10]`` (FF)
+on ``ring_clk``. Sign-off picks them again on every layout, so a
 top must take them from the header of the views it reads.
 
 Test
@@ -231,11 +236,12 @@ Test
 
 - ``scan_en`` selects shift. It must be 0 in functional operation.
 - ``scan_in[15:0]`` and ``scan_out[15:0]`` are 16 chains on
-  ``core_clk``, bit 16 a chain on ``ring_clk``. In run 17's layout the
-  chains hold 362 flip-flops each on ``core_clk`` and 251 on
-  ``ring_clk``. Each scan flip-flop inverts, as it has only an
-  inverted output, so a chain of odd length inverts (in run 17 the
-  ``ring_clk`` chain alone, as its scan flush shows).
+  ``core_clk``, bit 16 a chain on ``ring_clk``. In run 26's layout the
+  ``core_clk`` chains hold 384 or 385 flip-flops (eight of each) and
+  the ``ring_clk`` chain 251. Each scan flip-flop inverts, as it has
+  only an inverted output, so a chain of odd length inverts (in run 26
+  the eight odd-numbered ``core_clk`` chains, of 385, and the
+  ``ring_clk`` chain, as its scan flush shows).
 - The reset synchronizers are not scanned. In test they are driven by
   the reset pins, as in operation.
 - ``scan_mode`` is the chip's test mode select. No logic of this block
@@ -314,18 +320,17 @@ them, each under the comment that gives its reason.
 
 A fresh OpenSTA session that reads ``cnb.v``, ``cnb.spef``, the
 corner's libraries and one SDC view gives the sign-off session's slack
-at every port. ``make views-check`` compares the two, and in run 17
+at every port. ``make views-check`` compares the two, and in run 26
 views they agreed within 0.001 ps.
 
 The kit's clock gate cells carry a condition on their ``CLK`` to
 ``GCLK`` arc, and with it OpenSTA passes no clock edge through a gate
 whose ``SE`` is held at 1. In shift mode that leaves every register
-behind a gate untimed, which in release 1.2 includes register groups
-of every lane, the output FIFO entries and the memory read captures.
-Sign-off reads the
-sequential libraries without the condition, and so do the views'
-sessions. A top that times shift mode must do the same, or those paths
-go untimed.
+behind a gate untimed, which in release 1.3 includes register groups
+of each of the three lanes, the output FIFO entries and the memory
+read captures. Sign-off reads the sequential libraries without the
+condition, and so do the views' sessions. A top that times shift mode
+must do the same, or those paths go untimed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -347,9 +352,9 @@ Each corner's models are written in a session that has that corner's
 libraries alone, and the session stops when it holds a library of
 another corner. With several corners loaded, the FF models would take
 the SS clock-to-output delays and hide hold misses at the top. In run
-17 views every entry of the FF late clock-to-output tables is 49 to
-63% of the SS one, in both modes (``out_tdata[13]`` at 8 fF rises
-292.3 ps after ``core_clk`` at FF against 509.0 ps at SS).
+26 views every entry of the FF late clock-to-output tables is 49 to
+61% of the SS one, in both modes (``out_tdata[13]`` at 8 fF rises
+287.1 ps after ``core_clk`` at FF against 499.9 ps at SS).
 
 The model writer sets the derates aside, takes clock to output from
 the latest path only, and sees each port as an ideal source. The
@@ -375,12 +380,12 @@ at its driver only. Each arc then takes the difference between the
 flat arrival at the port and the parent's at the pin, for data and
 clock alike, so that the models agree with flat timing under the
 constraints' drivers (``BUFx2_ASAP7_75t_R``) and loads (4 fF, 8 fF on
-``out_*``). In run 17 views these terms reached 67.7 ps on an input
-check and 103.5 ps on a clock-to-output table at SS, and 27.9 and
-54.9 ps at FF. A top with other drivers or loads gets its own driver's
+``out_*``). In run 26 views these terms reached 19.4 ps on an input
+check and 139.8 ps on a clock-to-output table at SS, and 7.9 and
+86.2 ps at FF. A top with other drivers or loads gets its own driver's
 delay into the pin capacitance and the writer's load slope, which the
 check does not cover. No probe with other drivers and loads was made
-on run 17 views, so that error is not known for release 1.2. On
+on run 26 views, so that error is not known for release 1.3. On
 release 1.1's views (run 09), one such probe, func at SS only, with
 ``BUFx4_ASAP7_75t_R`` drivers and twice the loads in both flat timing
 and the parent, found every port arc within 4.8 ps of optimism and
@@ -391,12 +396,11 @@ the view's port constraints (clocks, uncertainty, derates, drivers,
 loads and port delays), and compares the slack of every port (setup
 and hold at inputs, late and early at outputs) with flat timing under
 the same view. No arc may be more than 5 ps optimistic, and none may
-be 20 ps or more pessimistic. In run 17 views the 4,264 arcs of both
-modes and corners lay within 0.03 ps of optimism and 1.39 ps of
-pessimism, the most on ``ring_in_node[2]`` setup at SS. The check
-writes its summary to ``runs/excerpts/views_arcs.txt`` (now run 23's,
-of release 1.3; run 17's stands at ``v1.2``) and lists every arc in
-``build/views-check/views_arcs_ports.txt``. ``scan_en`` and
+be 20 ps or more pessimistic. In run 26 views the 4,264 arcs of both
+modes and corners lay within 0.006 ps of optimism and 1.5 ps of
+pessimism, the most on ``ring_in_node[1]`` setup at SS. The check
+writes its summary to ``runs/excerpts/views_arcs.txt`` (run 26's) and
+lists every arc in ``build/views-check/views_arcs_ports.txt``. ``scan_en`` and
 ``scan_mode`` are held by case analysis in both modes and have no
 arcs.
 

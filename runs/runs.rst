@@ -244,3 +244,23 @@ Runs
      - 0
      - 
      - ``r21_residual_test.rst``
+   * - 25
+     - ``492beda`` on a copy of run 23's placed build
+     - Trial of the split clock leaves at the clock tree and global route
+     - +8.9 (global route, 10 ps margin)
+     - 0
+     - +10.9 (clock tree, placement estimate)
+     - 0
+     - not run
+     - 
+     - ``r25_leaf_split.rst``
+   * - 26
+     - ``492beda``
+     - Clean checkout to the ECO layout, whole sign-off run and own checks (FAIL: clocks, only the pending row with nothing under it; clock pin slew 46.8 ps at TT)
+     - +15.2 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 8,769
+     - ``r25_leaf_split.rst``
