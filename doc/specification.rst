@@ -1210,7 +1210,7 @@ The tree builder uses LVT buffers (BUFx4, BUFx8 and BUFx12), with its
 wires estimated on M5. Its repair of the clock nets runs with SLVT
 allowed, like every repair after placement, and buffers the net from
 the ``core_clk`` pin to the tree's root with two SLVT buffers (BUFx12f
-and BUFx6f in runs 17 and 23). The memories' clock pins are taken off
+and BUFx6f in runs 17, 23 and 26). The memories' clock pins are taken off
 ``core_clk`` before the tree is built, since the tree builder would give them a branch of their own,
 clocked well ahead of the registers. Afterwards each memory gets a
 leaf buffer of its own, driven from the net that drives the register
@@ -1222,6 +1222,19 @@ register leaf. The nearest such leaf is not the gated read capture's,
 which can lie a few micrometres farther from the pin. Memories are then
 clocked at the registers' depth, and no register leaf carries a
 memory's 25 fF clock pin. The limit on clock pin slew is 60 ps at TT.
+
+The tree builder ends a branch once it holds at most 15 sinks, wherever
+they lie, so the lanes' small gated trees (``scale_clk`` and
+``operand_clk``, 20 to about 110 sinks each) get leaves whose few
+registers hang on wires of up to 72 um. After the tree is built, each
+leaf whose farthest register or clock gate lies more than 30 um from
+its buffer is split along the longer side of its sinks' bounding box
+until each group spans at most 40 um. The nearest group keeps the
+buffer, which moves onto the group if it is still out of reach, and
+every other group gets a buffer of the same cell, driven from the leaf
+buffer's input net. Registers keep their depth in the tree, and no
+clock gate is crossed. In run 26 this split 23 leaves with 40 buffers,
+and the worst clock pin read 46.8 ps at TT.
 
 The tree builder places its branch buffers where the tree's geometry
 puts them, and detailed placement then moves those that land on a
