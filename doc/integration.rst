@@ -11,7 +11,9 @@ release 1.2. Its outline is fixed at the freeze. Every other figure
 names the run it comes from:
 
 - Run 26 made the release's layout from a clean checkout, with the
-  flow, the hold ECO, the whole sign-off run and the views.
+  flow, the hold ECO, the whole sign-off run and the views. Run 27,
+  the release run, signed that layout off in the same build and built
+  its views again, and every figure below reads the same in both.
 - Run 26 views are the views that the same ``make signoff`` built from
   that run's timing sessions and extraction, and checked with
   ``make views-check``.

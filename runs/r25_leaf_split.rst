@@ -137,3 +137,21 @@ the crossing reset tests pass; the accumulator's worst path has
 +389.9 ps at SS; the views pass ``views-check`` (4,264 arcs within
 0.006 ps of optimism and 1.5 ps of pessimism) with every planted fault
 refused. ``make signoff`` exited 1, as the sign-off run did.
+
+Run 27: the release run
+-----------------------
+
+The checkout of run 26, advanced to ``5417481`` (the pending row
+removed, run 26's figures in ``runs/signoff.csv``), and the same build
+folder. No flow input changed, so every stage key was equal and
+``make signoff SIGNOFF_ARGS="--release -j 4"`` went straight to the
+whole sign-off run and the own checks, in 38 minutes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cnb: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed again, and the accumulator and views excerpts it
+wrote equal run 26's. ``make clock-record`` on run 27's timing sessions
+wrote ``runs/excerpts/timing_paths.txt`` and ``clock_tree.txt``, and
+``scripts/integration_figures.py`` reads the same figures from both
+runs' build folders. ``make signoff`` exited 0.

@@ -264,3 +264,13 @@ Runs
      - 0
      - 8,769
      - ``r25_leaf_split.rst``
+   * - 27
+     - ``5417481`` on run 26's layout
+     - Release run: whole sign-off run with ``--release`` and own checks (SIGNOFF PASS, 31 passed)
+     - +15.2 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 8,769
+     - ``r25_leaf_split.rst``

@@ -10,31 +10,32 @@ accumulator, a seed-table normalizer and a sequencer work on seven
 256x128 SRAMs, behind two AXI4-Stream inputs, one AXI4-Stream output
 and a register ring on `ring_clk`.
 
-![Floorplan of run 23's ECO layout (release 1.3): the seven SRAMs in a row on the north edge, the three lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan_r23.png)
+![Floorplan of run 26's ECO layout (release 1.3): the seven SRAMs in a row on the north edge, the three lanes below in colour, the keep-out at the southeast corner, and the pin edges](doc/images/cnb_floorplan_r26.png)
 
-The picture is drawn by `make floorplan-image` from run 23's ECO
+The picture is drawn by `make floorplan-image` from run 26's ECO
 layout.
 
 ## Status
 
-**Release 1.3 is not signed off yet.** Run 23, a clean checkout of
-`5922079` built from an empty `build/` with `make signoff
-SIGNOFF_ARGS="--record -j 4"`, gave `SIGNOFF FAIL cnb: 29 passed;
-failed: clocks; not applicable: antenna, rebuilt, levels, record`. The
-one failure is clock pin slew: 67.2 ps at TT on five leaf pins of
-`g_lane[1]`'s operand clock (the `round_stage2` registers), against
-60 ps; the leaf's driver output reads 27.4 ps, so the wire to those
-five far sinks makes the slew. Run 24 repeated the ECO with the clock
-nets' wires kept (`bd7a868`) and read 69.6 ps on the same pins, so the
-ECO's reroute is not the cause. The leaf must be split or its sinks
-placed nearer at the clock tree stage, which needs a new run.
-Release 1.2 stays the signed-off release.
+**Release 1.3 is signed off**, tag `v1.3`, commit `5417481`. Run 26, a
+clean checkout of `492beda` built from an empty `build/` with `make
+signoff SIGNOFF_ARGS="--record -j 4"`, made the layout, and its only
+failed item was the pending row for clock pin slew, with nothing left
+under it. The row was removed in `5417481`, whose flow inputs equal
+`492beda`'s. Run 27, `make signoff SIGNOFF_ARGS="--release -j 4"` on
+`5417481` in the same checkout and build, reused run 26's layout, since
+every stage key was unchanged, and ran the whole sign-off run and the
+own checks again. It gave `SIGNOFF PASS cnb: 31 passed; not
+applicable: antenna, rebuilt, levels`, with the record check's 20
+items within 2% of run 26's figures, and every own check passed.
 
-The commits after `5922079` change no flow input but `flow/eco.tcl`
-(`bd7a868`): they change CI's Makefile target, the documents and the
-records.
+The commits after `5417481` change only the README, the documents, the
+run records and `scripts/integration_figures.py`, which reads the
+integration notes' figures from a build folder.
 
 Released and buildable from their own commits:
+- Release 1.3 (three lanes), tag `v1.3`, commit `5417481`: signed off
+  by run 27 on run 26's layout.
 - Release 1.2 (four lanes), tag `v1.2`, commit `96778f4`: signed off by
   run 17, `SIGNOFF PASS` with `--release`. Its figures, hand-off views
   and integration notes are in that commit's README and
@@ -65,6 +66,12 @@ rounding error in the residual.
   (1.31:1). Later netlists are placed on it by `flow/floorplan.py`.
 - Scan. Each chain starts and ends on the clock leaves nearest the mean
   arrival, behind its scan input's buffers.
+- Clock leaves. After the tree is built, a leaf whose farthest register
+  or clock gate lies more than 30 um from its buffer is split by
+  location into groups of at most 40 um, each on a buffer of the same
+  depth (`flow/cts_leaves.tcl`). The tree builder ends a branch at
+  15 sinks wherever they lie, and the lanes' small gated trees had
+  leaves of up to 72 um.
 - Hold ECO. After the hold buffers are placed, every signal net but the
   clock nets is routed again from its guides (`flow/eco.tcl`). The ECO
   of runs 18 and 19, which rerouted only the changed nets and their
@@ -74,33 +81,33 @@ rounding error in the residual.
 
 ## Targets and results
 
-Release 1.3's figures come from run 23: a clean checkout of `5922079`
+Release 1.3's figures come from run 26: a clean checkout of `492beda`
 built from an empty `build/` with `make signoff SIGNOFF_ARGS="--record
 -j 4"` (the flow, the hold ECO, the whole sign-off run and the own
-checks), and the bench run `workload` inside it. Release 1.2's come
-from run 16 (equal to run 17's, its release run). Records are in
-`runs/`.
+checks), and the bench run `workload` inside it. Run 27, the release
+run on the same layout, read the same figures. Release 1.2's come from run 16
+(equal to run 17's, its release run). Records are in `runs/`.
 
-| Target | Required | 1.3, run 23 | 1.2, run 16 | Source | 1.3 status |
+| Target | Required | 1.3, run 26 | 1.2, run 16 | Source | 1.3 status |
 |---|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +23.2 ps (`g_lane[2].u_lane/x[13]` into the multiplier's partial product rows) | +11.1 ps | sign-off `slack` | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.8 ps (FF), +3.3 ps (SS), `scan_in[7]` into a coefficient register's scan input | +9.7 ps (FF), +21.4 ps (SS) | sign-off `slack` | met |
-| shift mode, both clocks 10 ns | slack >= 0 | setup +5.67 ns, hold +1.8 ps | setup +5.68 ns, hold +9.7 ps | sign-off `slack` | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at 941 ps | +15.2 ps (`out_tready` into the output FIFO's `out_tdata[41]`) | +11.1 ps | sign-off `slack` | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (FF, `scan_in[5]` into a coefficient register's scan input), +12.0 ps (SS, `scan_in[9]`) | +9.7 ps (FF), +21.4 ps (SS) | sign-off `slack` | met |
+| shift mode, both clocks 10 ns | slack >= 0 | setup +5.65 ns, hold +8.4 ps | setup +5.68 ns, hold +9.7 ps | sign-off `slack` | met |
 | Projection, one beam, scaled to 4 lanes | <= 160 cycles | 192 at 3 lanes, 144 scaled | 143 | sign-off goal, bench `workload` | met |
 | One subspace iteration, scaled to 4 lanes | <= 5,600 cycles | 6,887 at 3 lanes, 5,165 scaled | 5,152 | sign-off goal, bench `workload` | met |
 | Coefficient turnaround | <= 9 cycles | 9 for projection and Gram-Schmidt coefficients in every bench run, counted from the first read of the formed vector's last word; the planted one-stage fault reads 10 and fails | 8 and 9 | `make turnaround`, RTL assertion | met |
-| Accumulator | single cycle, no exception | +386.8 ps at SS, plain max path | +393.1 ps at SS | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
-| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 25.2 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.4 ps | sign-off `clocks`, `sdc` | met |
-| Clock pin slew | <= 60 ps at TT | 67.2 ps on 5 of 6,407 pins, one leaf's far sinks (see Status) | 47.2 ps | sign-off `clocks` | open |
-| SLVT share | <= 28% of cells | 1.1% (763 of 68,966) | 0.6% | `check_floorplan.py` on the final layout | met |
-| Starting utilization | 54% | 54.19% at placement; 53.76% on the final layout | 53.66% | `check_floorplan.py` | met |
+| Accumulator | single cycle, no exception | +389.9 ps at SS, plain max path | +393.1 ps at SS | `make accumulator-report`, `runs/excerpts/accumulator_setup.txt` | met |
+| Port budgets | 380 ps streams in, 470 ps out, 3.6 ns ring | port skew 22.1 ps (limit 47.05); `sdc` 21 of 21 | port skew 34.4 ps | sign-off `clocks`, `sdc` | met |
+| Clock pin slew | <= 60 ps at TT | 46.8 ps (`g_lane[0].u_lane/y[30]`), no pin over | 47.2 ps | sign-off `clocks` | met |
+| SLVT share | <= 28% of cells | 1.2% (849 of 69,579) | 0.6% | `check_floorplan.py` on the final layout | met |
+| Starting utilization | 54% | 54.19% at placement; 53.91% on the final layout | 53.66% | `check_floorplan.py` | met |
 | Outline | rectangle about 1.3:1, fixed at RTL freeze | die 215.514 x 165.000 um, 35,559.8 um2; core 213.354 x 162.840 um (1.31:1) | die 217.026 x 169.320 um | `flow/floorplan.py`, sign-off goal `die_area_um2` | met (goal `die_area_um2` passes) |
 | Keep-out | 40 x 40 um at the southeast corner, no cells, rows or M1-M4 | clean after routing | clean | `check_floorplan.py` | met |
 | Pin edges and layers | streams in west, out east, ring and clocks north; signals M1-M7, power M8-M9 | as required | as required | `check_floorplan.py` | met |
-| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.22% (8.5 mV) at 65.6 mW | 1.38% at 66.4 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
-| Power, workload at TT | (no target) | 65.6 mW (macros 42.0, clock 5.2, leakage 1.0) | 66.4 mW | sign-off `power` | estimate (typical-only SRAM views) |
+| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.20% (8.4 mV) at 65.7 mW | 1.38% at 66.4 mW | sign-off `ir` | met, estimate (the SRAM views are typical only) |
+| Power, workload at TT | (no target) | 65.7 mW (macros 42.0, clock 5.3, leakage 1.0) | 66.4 mW | sign-off `power` | estimate (typical-only SRAM views) |
 | Scan | full scan, 16 + 1 chains | 17 chains (16 on core_clk, 1 on ring_clk, longest 385), 6,403 of 6,407 flip-flops; flush passes | 17 chains, flush passes | `tests/scan/run_scan_flush.sh` | met |
-| Size | about 50,000 placed cells (estimate) | 63,328 synthesized, 68,966 placed | 67,840 synthesized, 72,864 placed | sign-off `size`, specification "Size" | estimate corrected to the measured size |
+| Size | about 50,000 placed cells (estimate) | 63,328 synthesized, 69,579 placed | 67,840 synthesized, 72,864 placed | sign-off `size`, specification "Size" | estimate corrected to the measured size |
 
 The requirements estimate about 50,000 placed cells. Each lane is about
 12,600 cells, most of it the complex multiplier, whose carry-save stage
@@ -145,35 +152,40 @@ Closed for 1.3:
   `ring_clk` edges, derived from the RTL and simulated.
 - CI runs the lock and the early sign-off run again: a clean clone of
   `3cbe762` passed in 1,032 s beside a routing run on the same machine.
-- Run 23 (`runs/r21_residual_test.rst`): the flow, the hold ECO (13
-  hold buffers, every signal net routed again to no violation), the
-  whole sign-off run and the own checks of a clean checkout of
-  `5922079`. 29 sign-off checks pass, among them slack in both modes at
-  every corner, frozen, DRC, LVS, IR drop, power, goals (the die area
-  and the cycle goals), gate simulation, equivalence, the RTL
-  comparison, mutants and the planted coefficient fault. Every own
-  check passes: floorplan and scan targets, scan flush of all 17
-  chains, four-state reset, accumulator report (+386.8 ps), turnaround
-  monitor and its planted fault, clock gate test, crossing reset tests,
-  and the views with `views-check` (4,264 port arcs within 1.5 ps of
-  pessimism and none optimistic, every planted fault refused,
-  `runs/excerpts/views_arcs.txt`). The timing and clock tree excerpts
-  (`runs/excerpts/timing_paths.txt`, `clock_tree.txt`) are run 23's.
+- Clock pin slew: 46.8 ps at TT at worst in run 26, with the split
+  leaves, and the pending list is empty.
+- Run 26 (`runs/r25_leaf_split.rst`): the flow, the hold ECO (15 hold
+  buffers, every signal net routed again to no violation), the whole
+  sign-off run and the own checks of a clean checkout of `492beda`.
+  29 sign-off checks pass, among them slack in both modes at every
+  corner, clocks but for the stale pending row, frozen, DRC, LVS, IR
+  drop, power, goals (the die area and the cycle goals), gate
+  simulation, equivalence, the RTL comparison, mutants and the planted
+  coefficient fault. Every own check passes: floorplan and scan
+  targets, scan flush of all 17 chains, four-state reset, accumulator
+  report (+389.9 ps), turnaround monitor and its planted fault, clock
+  gate test, crossing reset tests, and the views with `views-check`
+  (4,264 port arcs within 0.006 ps of optimism and 1.5 ps of
+  pessimism, every planted fault refused,
+  `runs/excerpts/views_arcs.txt`).
+- Run 27, the release run on run 26's layout: `SIGNOFF PASS` with
+  `--release` (31 checks, the record among them), and every own check
+  again. The timing and clock tree excerpts
+  (`runs/excerpts/timing_paths.txt`, `clock_tree.txt`) are run 27's.
+- Integration notes (`doc/integration.rst`) give release 1.3's outline,
+  pins, power, port hold margins, clock latency, scan chains and views
+  from run 26, as `scripts/integration_figures.py` reads them from the
+  run's build folder.
 
 Open, and written down:
-- Clock pin slew: 67.2 ps at TT in run 23 and 69.6 ps in run 24 on the
-  five `round_stage2` registers of one `g_lane[1]` operand clock leaf
-  (limit 60); `signoff/pending` lists it. The tree places those sinks
-  on a leaf whose other sinks lie far from them; the fix belongs to the
-  clock tree stage and needs a new run, then the release run.
-- Hold at FF is met by 1.8 ps in run 23 (`scan_in[7]` into a
-  coefficient register's scan input). The ECO's 10 ps hold margin is
-  not reached there, since hold repair keeps setup's own margin and
-  setup had 1.3 ps with the routed layout's extraction.
-- `runs/signoff.csv` holds run 23's figures, written with `--record`.
-  None of them is the failing clock slew.
-- Integration notes. Run 23 built and checked the views, but
-  `doc/integration.rst` still describes release 1.2.
+- The ECO's 10 ps hold margin at FF is not quite kept at the ports:
+  run 26 reads 9.1 ps on the stream inputs (`wgt_tdata[60]`) and 8.4 ps
+  on `scan_in[5]`. The repair read at least 10.17 ps with the new
+  buffers' wires estimated, and the rerouted layout reads less.
+- The split leaves hang some `g_lane[0]` registers on longer wires of
+  their parent nets, so `core_clk` skew at SS rose from 91.5 ps
+  (run 23) to 112.4 ps (run 26). No limit binds it, and setup and hold
+  pass with it.
 - Power and IR drop rest on the memories' typical-only views, so they
   are estimates.
 - The residual test weighs each error against the residual and does
@@ -186,8 +198,9 @@ Open, and written down:
   11, 15 and 18) and never routed, so they are not taken.
 - `scan_mode` is read by no logic of this block. It stays in the
   interface and is listed under `[[allow]]` in `signoff/cnb.toml`.
-- CI took 1,032 s on a clean clone of `3cbe762` and 847 s on one of
-  `4085a2e`, each beside a routing run on the same machine.
+- CI is near its 20-minute bound on a loaded machine: 1,032 s on a
+  clean clone of `3cbe762` and 847 s on one of `4085a2e`, each beside a
+  routing run, and 832 s for `5b6eca8`.
 
 ## Running
 
@@ -204,6 +217,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 | `make signoff` | The flow to the ECO layout, the whole sign-off run on it, then the own checks, each run even when one before it fails: on the layout the floorplan and scan targets, the scan flush, the accumulator report and the views from the run's own timing sessions with their check; on the RTL the four-state reset simulation, the turnaround monitor, the clock gate test and the crossing reset tests. It fails when an own check fails, and otherwise exits as the sign-off run did. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` makes it a release run, which compares with that record |
 | `make views`, `views-check` | The hand-off views into `build/views/` (GDS, LEF, netlist, SPEF, an SDC view and an early and a late model for each mode and corner), from the sign-off tool's own timing sessions (a timing run of their own, or the whole run's under `make signoff`); then their read-back, the comparison of every port arc with flat timing (`runs/excerpts/views_arcs.txt`) and eight planted faults the check must refuse |
 | `make timing-record`, `clock-record` | The worst paths by class (`runs/excerpts/timing_paths.txt`) and the clock tree figures (`runs/excerpts/clock_tree.txt`) from the last whole sign-off run; `TIMING_SESSIONS` names another run's timing folder, `TIMING_ROOT` a checkout of that run's commit whose constraints its sessions read, and `TIMING_RUN` the run named in the excerpts' headers |
+| `python3 scripts/integration_figures.py --build build` | Every figure that `doc/integration.rst` quotes, read from a build folder after `make signoff` (its sign-off report, views, views check and scan flush); it fails when a file or section is missing |
 | `make accumulator-report`, `turnaround` | The accumulator paths in the sign-off timing session (`runs/excerpts/accumulator_setup.txt`); the bench runs with the turnaround monitor, then the planted fault it must report |
 | `make crossing-reset` | Ring reads through a core reset with events in flight, and a core reset swept over every cycle of a status transfer, with three planted faults |
 | `make placed-paths` | Worst setup paths into the three-lane datapath's register classes on the placed database (`FLOW_WORK` may name another run's flow folder) |
